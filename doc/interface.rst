@@ -34,13 +34,13 @@ Port               Dir   Width  Clock     Function
 ``reg_rdata``      out   32     clk_reg   Read data, valid while ``reg_ack`` is high
 ``scan_en``        in    1      .         Scan shift enable
 ``test_mode``      in    1      .         Test mode, 0 in functional use
-``scan_in``        in    80     .         Scan chain inputs
-``scan_out``       out   80     .         Scan chain outputs
+``scan_in``        in    105    .         Scan chain inputs
+``scan_out``       out   105    .         Scan chain outputs
 ================== ===== ====== ========= ==============================================
 
-Scan chains ``[16l+15:16l]`` belong to lane ``u_lane<l>`` and pass straight
-through the top. Chains ``[78:64]`` are the top's own ``clk_core`` chains and
-chain ``[79]`` is its ``clk_reg`` chain.
+Scan chains ``[20l+19:20l]`` belong to lane ``u_lane<l>`` and pass straight
+through the top. Chains ``[103:80]`` are the top's own ``clk_core`` chains and
+chain ``[104]`` is its ``clk_reg`` chain. Each chain holds at most 400 flops.
 
 2. Body stream
 ==============
@@ -71,8 +71,10 @@ frame are accepted at full rate, dropped and counted in ``DROPPED``.
 
 ``body_ready`` is high while the engine is idle or ingesting. It falls in
 the cycle after the transfer with ``body_last`` high and stays low until the
-cycle after the frame's summary beat has been transferred. It is low while
-the core is in reset and for the first cycle after the reset ends.
+cycle after the frame's summary beat has been transferred. It is low from
+the second rising edge after ``rst_core_n`` is sampled low until the tenth
+rising edge after it is sampled high, so the lanes have left reset before
+the first command of a frame reaches them.
 
 3. Pair stream
 ==============
@@ -123,7 +125,8 @@ Bits        Name         Meaning
 [63]        summary      1
 =========== ============ ============================================
 
-``pair_valid`` is low while the core is in reset.
+``pair_valid`` is low from the second rising edge after ``rst_core_n`` is
+sampled low until the frame after the reset has pairs to send.
 
 4. Register port
 ================
@@ -188,6 +191,8 @@ Case                                  Outcome
 ===================================== ==========================================================
 ``CONTROL`` write during a frame      The frame keeps the ``cell_shift`` copied at its first
                                       body. The new value applies from the next frame.
+``CONTROL`` write in the cycle of a   The frame takes the value from before the write.
+frame's first body
 Register read and counter update in   The read returns the value before or after the update.
 the same cycle                        Either is allowed.
 Two lane pair streams ready together  The top takes them in round-robin order. Pair order is
@@ -197,13 +202,15 @@ Scatter writes to one sort SRAM       One is granted a cycle, round robin over s
 Fetches to one lane's box SRAMs       One served read a cycle per lane, round robin over the
                                       requesting lanes. Each requesting lane is granted at
                                       most one fetch a cycle.
-Served read and local read in a lane  The served read wins. The local read waits a cycle.
+Served read and local read in a lane  The served read wins. The local read waits for a cycle
+                                      with no served read to that SRAM.
 Lookups to one cell-table bank        One a cycle per bank, round robin over requesting
                                       lanes. Each lane is granted at most one lookup a cycle.
 Core reset during a frame             The frame is abandoned. No summary beat is sent.
-Core reset during a register access   No acknowledge is given during the reset. A pending
-                                      access completes once after it. An access that was
-                                      already acknowledged is not repeated.
+Core reset during a register access   An access that the core finished before the reset
+                                      took effect is acknowledged, possibly during the reset,
+                                      and is not repeated. Any other pending access waits
+                                      and completes once after the reset.
 Register reset during a pending       ``reg_ack`` stays low during the reset. Once the core
 access                                side is idle, a high ``reg_req`` is taken as a new
                                       request, so an interrupted access may run twice. Every
@@ -218,7 +225,9 @@ reset ends
 =========
 
 Both resets are synchronous and active low, and each enters its domain
-through a two-stage synchronizer. A reset of one domain clears that domain
+through a two-stage synchronizer. At power-up both resets must be applied,
+and ``rst_reg_n`` must end no later than ``rst_core_n``, because the
+register crossing is defined only after a register reset. A reset of one domain clears that domain
 alone, with one exception: the core half of the register crossing is
 cleared by the synchronized register reset and not by the core reset.
 
@@ -257,8 +266,8 @@ Port                     Dir   Width Function
 ``rst_core_n``           in    1     Core reset from the top, synchronized again in the lane
 ``scan_en``              in    1     Scan shift enable
 ``test_mode``            in    1     Test mode
-``scan_in``              in    16    Scan chain inputs
-``scan_out``             out   16    Scan chain outputs
+``scan_in``              in    20    Scan chain inputs
+``scan_out``             out   20    Scan chain outputs
 ``ctrl_lane``            in    2     Lane number, tied in the top
 ``ctrl_cmd_valid``       in    1     Command strobe
 ``ctrl_cmd``             in    3     Command (table 9)
@@ -318,7 +327,7 @@ The lane commands are listed below.
 ===== ========== =================================================================
 Code  Command    Action
 ===== ========== =================================================================
-0     CLEAR      Start of a frame. Clear the digit counts, the tracker state and
+0     CLEAR      Start of a frame. Clear the digit counts, the pair credits and
                  ``pair_done``. Entries of the frame then arrive on ``sort_in_wr*``
                  into buffer A, and the lane counts digit 0.
 1     COUNTS     Send the 16 counts of digit ``ctrl_pass`` on ``sort_out_count``,
@@ -358,8 +367,13 @@ The transfer rules of the lane ports are these.
   the lane's output register in cycle t+2.
 * A served read in the lane's input register in cycle t gives its data in
   the lane's output register in cycle t+2, whatever else the lane reads.
-* The lane keeps at most 10 fetches and 7 lookups outstanding. A tag is free
-  again in the cycle after its response is in the lane's input register.
+* The lane keeps at most 10 fetches and 7 lookups outstanding. A lookup tag
+  whose response is in the lane's input register in cycle t may be sent
+  again from the output register in cycle t+1. A fetch tag is a candidate
+  buffer entry and is free once the candidate's hits are in the pair FIFO,
+  at the earliest in the same way.
+* The query's clock gate is enabled by the QUERY command and by the reset as
+  well as during the query, so the command and the reset reach its flops.
   ``box_in_`` and ``lookup_resp_`` responses are never refused, and each
   comes at most once a cycle.
 * A pair is sent only with a credit. A lane starts each frame with 8 pair
