@@ -187,7 +187,37 @@ cell world with cell_shift 12, extents up to one cell) and G = 8. The
 performance model figures are from ``python3 model/bpe_perf.py`` and rest
 on the abstract SRAM models, so they are estimates.
 
-.. The table is filled from the performance model.
+The plan's estimate and the model's figures are compared below, for seed
+1 of the workload (528 pairs, 1,594 groups, 11,041 candidate reads).
+
+========================= ========== ========== ==========================================
+Phase                     Plan       Model      Note
+========================= ========== ========== ==========================================
+Ingest                    2,060      2,051      One body a cycle, clear overlapped
+Three passes              1,950      2,007      36-cycle merge and about 638-cycle scatter
+Gather and cell table     2,080      2,055      One position a cycle
+Query                     3,600      4,022      About 10 cycles a group
+Drain and summary         40         3
+Total                     9,750      10,138     Limit 16,000
+========================= ========== ========== ==========================================
+
+Over seeds 1 to 10 the total lies between 9,874 and 10,138 cycles. G hardly
+matters at this density, since few cells hold more than four bodies (G = 4
+and G = 12 give 10,135 and 10,138).
+
+Two rows miss the plan. The plan's row for the passes does not add up by
+itself, since 2,048 entries at 3.2 writes a cycle take 640 cycles a pass,
+or 1,920 for three before the merges. The scatter reaches the planned 80%
+of four writes a cycle (3.21 to 3.28). The query needs about 8.7 box reads
+a group (1.27 group loads and 7.45 candidates) at one read a cycle, plus
+7.3 lookups, so the planned 9 cycles a group has no slack, and bank and
+served-read contention between neighboring lanes adds the rest. The frame
+stays within the 16,000-cycle limit with 37% margin, so the plan's
+microarchitecture is kept. The model shows two changes that would bring
+the rows back, should the margin be needed: granting any waiting scatter
+request of a slice rather than only its oldest (passes 1,720 at worst), and
+keeping the previous group's cell-table words in the lane while testing
+home-cell members from the group registers (query 3,525 at worst).
 
 5. Clocks, resets and modes
 ===========================

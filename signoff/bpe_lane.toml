@@ -57,6 +57,10 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
+# The top's box store, simulated with the rest of the top around the lane
+[[macro]]
+name = "fakeram7_2048x39"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
