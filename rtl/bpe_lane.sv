@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bpe_lane #(
-    parameter int GROUP_SIZE = 8
+    parameter int GROUP_SIZE = 4
 ) (
     input  logic           clk_core,
     input  logic           rst_core_n,

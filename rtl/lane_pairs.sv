@@ -21,7 +21,7 @@ module lane_pairs (
 
     localparam int DEPTH         = 4;
     localparam int START_CREDITS = 8;
-    localparam int INDEX_BITS    = 2;
+    localparam int INDEX_BITS    = $clog2(DEPTH);
 
     logic [53:0]            fifo [DEPTH];
     logic [INDEX_BITS-1:0]  head;

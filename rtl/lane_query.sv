@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lane_query #(
-    parameter int GROUP_SIZE = 8
+    parameter int GROUP_SIZE = 4
 ) (
     input  logic           clk,
     input  logic           reset,
@@ -726,7 +726,6 @@ module lane_query #(
         end
         for (int s = 0; s < SETS; s++) begin
             set_needed[s]  = lookups_needed(set_key[s]);
-            bodies_ready[s] = (body_loaded[s] == body_mask[s]);
             set_pending[s] = set_valid[s] && (lookup_selected[s] != '1);
         end
     end
@@ -895,6 +894,7 @@ module lane_query #(
     // The bounds registered below are static while a group runs.
     always_comb begin
         for (int s = 0; s < SETS; s++) begin
+            bodies_ready[s]   = (body_loaded[s] == body_mask[s]);
             group_complete[s] = set_valid[s]
                              && load_walked[s]
                              && bodies_ready[s]
@@ -973,7 +973,7 @@ module lane_query #(
                                     && lookup_returned[s][i]
                                     && !range_walked[s][i];
             end
-            range_pending[s] = (range_eligible[s] != '0);
+            range_pending[s]  = (range_eligible[s] != '0);
             set_walk_index[s] = '0;
             for (int i = LOOKUPS - 1; i >= 0; i--) begin
                 if (range_eligible[s][i]) begin
