@@ -39,17 +39,17 @@ The faults found in the plan are listed below.
      - A clock gate's enable decodes the phase, which resets to idle, so gated flops never see the synchronous reset
      - Serious
      - Every gate's enable includes the synchronized core reset, and the minimum reset length covers the gate latch
-     - ``+test=reset_both``, gate-level runs from random starts, four-state run
+     - ``+test=min_resets``, gate-level runs from random starts, four-state run
    * - R3
      - A core reset clears the acknowledge level while ``reg_req`` is high, and the write runs twice
      - Serious
      - The core half of the register crossing is reset by the synchronized register reset only
-     - ``+test=reset_core_reg``
+     - ``+test=core_reset_access``
    * - R4
      - ``cell_shift`` changes between two identical boxes of one frame, so their keys are not neighbors
      - Serious
      - ``cell_shift`` is copied at the first body of the frame
-     - ``+test=regs``
+     - ``+test=registers`` (a CONTROL write in mid-ingest)
    * - R5
      - A sort SRAM wholly inside one 52 um M6 band is fed by M5 only from 26 um away
      - Serious
@@ -84,7 +84,7 @@ The faults found in the plan are listed below.
      - A request still high when the register reset ends is repeated
      - Minor
      - Superseded by C1
-     - ``+test=reset_reg``
+     - ``+test=reg_reset_access``
 
 3. Second review of the plan
 ============================
@@ -103,12 +103,12 @@ The cases below were found in a second reading of the plan.
      - A register reset during a pending request, or a request raised in the first cycle after it, hangs the port because each side waits for the other
      - Serious
      - After a register reset, once the core side is idle, a high ``reg_req`` is taken as a new request. An interrupted access may run twice, and every access is idempotent
-     - ``+test=reset_reg``
+     - ``+test=reg_reset_access``
    * - C2
      - Dense pairs while ``pair_ready`` is low overflow the pair FIFO, since fetch responses are never refused
      - Serious
      - A candidate buffer entry is reserved before each fetch and released only when its hits are in the pair FIFO, and the lane sends pairs only with credits from the top
-     - ``+test=dense``
+     - ``+test=corners`` (a dense cluster under long pair stalls)
    * - C3
      - Two fetch responses reach one lane in one cycle when a local read delays a served read
      - Serious
@@ -142,17 +142,17 @@ The faults found in the contract are listed below.
      - A body can be accepted in the two cycles after ``rst_core_n`` is sampled low, and a lane command sent as the top leaves reset reaches a lane still in reset
      - Minor
      - Port behavior is given in edges from the sampled reset, and ``body_ready`` stays low until the lanes have left reset
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - D4
      - A core reset alone from a random start completes a stale register write
      - Minor
      - Both resets are applied at power-up, and the register reset ends no later than the core reset
-     - ``+test=reset_both``
+     - ``+test=min_resets``
    * - D5
      - A ``CONTROL`` write in the cycle of a frame's first body has no fixed outcome
      - Minor
      - The frame takes the value from before the write
-     - ``+test=regs``
+     - Not tested at the exact cycle. ``+test=registers`` writes CONTROL in mid-ingest only, because the cycle in which a write lands in the core cannot be aimed at from the ports
    * - D6
      - A local read can wait more than one cycle behind served reads
      - Minor
@@ -163,3 +163,8 @@ The faults found in the contract are listed below.
      - Minor
      - The query's gate is also enabled by the command and the reset, and CLEAR no longer clears tracker state
      - Every frame of every run
+   * - D8
+     - The lane's first synthesis counts 8,712 flops at G = 8, more than the 8,000 places of its 20 chains
+     - Serious
+     - G = 4, which brings the lane nearest its planned size, gives 7,004 flops (350 a chain)
+     - Scan shift simulation, floorplan and scan check

@@ -34,13 +34,13 @@ Port               Dir   Width  Clock     Function
 ``reg_rdata``      out   32     clk_reg   Read data, valid while ``reg_ack`` is high
 ``scan_en``        in    1      .         Scan shift enable
 ``test_mode``      in    1      .         Test mode, 0 in functional use
-``scan_in``        in    105    .         Scan chain inputs
-``scan_out``       out   105    .         Scan chain outputs
+``scan_in``        in    109    .         Scan chain inputs
+``scan_out``       out   109    .         Scan chain outputs
 ================== ===== ====== ========= ==============================================
 
 Scan chains ``[20l+19:20l]`` belong to lane ``u_lane<l>`` and pass straight
-through the top. Chains ``[103:80]`` are the top's own ``clk_core`` chains and
-chain ``[104]`` is its ``clk_reg`` chain. Each chain holds at most 400 flops.
+through the top. Chains ``[107:80]`` are the top's own ``clk_core`` chains and
+chain ``[108]`` is its ``clk_reg`` chain. Each chain holds at most 400 flops.
 
 2. Body stream
 ==============

@@ -238,17 +238,18 @@ given in the interface description, section Resets.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock runs at
 10 ns with ``scan_en`` high. Every flop is a scan flop with a synchronous
-reset, since the kit's scan flops have no asynchronous reset. Chains hold at
-most 400 flops. The chain counts follow from the flops that the contract
-itself requires. A lane registers about 710 port bits, holds three query
-register sets of G x 128 bits and ten 128-bit candidate buffers, so it
-needs about 6,900 flops at the largest accepted G of 12 and has 20 chains
-(8,000 places). The top registers its side of four lane boundaries (about
-2,840 flops), holds four 8-entry pair FIFOs (1,730), the scatter FIFOs
-(950), the lookup bank output registers (540) and the request queues, so it
-needs about 8,000 flops and has 24 chains on clk_core and one on clk_reg.
-It passes the 80 lane chains to its own ports. No chain mixes clocks,
-crosses a partition boundary or ends on a synchronizer's first stage.
+reset, since the kit's scan flops have no asynchronous reset. Chains hold
+at most 400 flops, and their counts follow from the first mapping. A lane
+registers about 710 port bits and holds three query register sets of
+G x 128 bits and ten 128-bit candidate buffers. It counts 7,004 flops at
+G = 4 (8,712 at G = 8 and 10,420 at G = 12), so its 20 chains (8,000
+places) hold the chosen G = 4. The top registers its side of four lane
+boundaries (about 2,840 flops) and holds four 8-entry pair FIFOs (1,730),
+the scatter FIFOs (950), the lookup bank output registers (540) and the
+request queues. It counts about 9,500 flops, so it has 28 chains on
+clk_core (11,200 places) and one on clk_reg, and it passes the 80 lane
+chains to its own ports. No chain mixes clocks, crosses a partition
+boundary or ends on a synchronizer's first stage.
 
 Clock gates stand behind ``bpe_clock_gate`` with the test enable on
 ``scan_en``. Every gate's enable includes the synchronized core reset, so a

@@ -30,8 +30,8 @@ module bpe_top (
     // test
     input  logic          scan_en,
     input  logic          test_mode,
-    input  logic [104:0]  scan_in,
-    output logic [104:0]  scan_out
+    input  logic [108:0]  scan_in,
+    output logic [108:0]  scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -211,7 +211,7 @@ module bpe_top (
     );
 
     // top chains are stitched at scan insertion
-    assign scan_out[104:80] = 25'd0;
+    assign scan_out[108:80] = 29'd0;
 
     // ------------------------------------------------------------------------
     // Ingest and box store

@@ -107,8 +107,8 @@ logic [31:0]   reg_wdata  = '0;
 wire  [31:0]   reg_rdata;
 logic          scan_en    = 1'b0;
 logic          test_mode  = 1'b0;
-logic [79:0]   scan_in    = '0;
-wire  [79:0]   scan_out;
+logic [108:0]  scan_in    = '0;
+wire  [108:0]  scan_out;
 
 bpe_top dut (
     .clk_core   (clk_core),
