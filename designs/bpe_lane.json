@@ -46,7 +46,18 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=sizes +seed=3",
+      "+test=corners +seed=4",
+      "+test=registers +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=core_reset_access +seed=7",
+      "+test=reg_reset_access +seed=8",
+      "+test=min_resets +seed=9",
+      "+test=stalls +seed=10",
+      "+test=corners +seed=11",
+      "+test=sizes +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1350,6 +1350,37 @@ class Steps;
         check_counters();
 
         $display("FIGURE frame_cycles %0d", longest_frame);
+
+        // Split query groups, after the figure so that it covers the workload alone
+        crowded_cells();
+        run_frame();
+
+        // Core reset while every lane's query waits on a stalled pair stream
+        pair_ready_mode = READY_LOW;
+        crowded_cells();
+        send_scene();
+        wait_frame_closed();
+        wait_pair_valid();
+        wait_core(200);
+        pair_ready_mode = READY_ALWAYS;
+        reset_then_frame(CORE_RESET_MIN, 400);
+    endtask
+
+    // Home cells of 5 to 17 bodies, each beside one to three bodies in the
+    // next cell in x that overlap all of them. Every group size appears, and
+    // every body of the home cell has pairs outside it.
+    static task crowded_cells();
+        int count;
+        int home [3];
+        for (int k = 0; k < 32; k++) begin
+            home  = '{1 + 4 * (k % 4), 1 + 3 * ((k / 4) % 5), 2 + 6 * (k / 20)};
+            count = 5 + (5 * k) % 13;
+            scene_cluster(count, 4096 * home[0] + 3500, 4096 * home[1] + 1800, 4096 * home[2] + 1800, 250,
+                          1100, 1300, 0, 100);
+            for (int b = 0; b <= k % 3; b++)
+                add_centered(4096 * (home[0] + 1) + 250 + 40 * b, 4096 * home[1] + 1925, 4096 * home[2] + 1925,
+                             800, 2400, 2400, 15, 0);
+        end
     endtask
 
     // =========================================================================
