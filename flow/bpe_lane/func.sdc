@@ -1,0 +1,63 @@
+# ============================================================================
+# func.sdc : bpe_lane constraints, functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk_core
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core -period 888.89 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds the scan enable and test mode low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+# Every lane port faces a port register in the top's crossbar slice. It
+# drives a lane input through a BUFx4, and a lane output sees its input pin
+# and a short wire, about 4 fF.
+set lane_inputs  [all_inputs]
+set lane_outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $lane_inputs
+set_load 4 $lane_outputs
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAMs have a typical view only, so they carry 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
+
+# ----------------------------------------------------------------------------
+# Port budgets on clk_core
+# ----------------------------------------------------------------------------
+
+# One budget holds for all four lanes: an input arrives 533 ps (60% of the
+# period) after the edge, and an output leaves within 355 ps, so 533 ps of
+# the period belong to the top on either side.
+set data_inputs [all_inputs -no_clocks]
+set outside     [at_mean_arrival clk_core]
+
+set_input_delay  {*}$outside -max 533 $data_inputs
+set_input_delay  {*}$outside -min 0   $data_inputs
+set_output_delay {*}$outside -max 533 $lane_outputs
+set_output_delay {*}$outside -min 0   $lane_outputs
