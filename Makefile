@@ -195,3 +195,5 @@ clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
 include tests/checks.mk
+include tests/ci.mk
+include flow/route.mk
