@@ -160,8 +160,8 @@ module bpe_top (
     logic                  gather_done;
 
     logic                  clear_done;
-    logic [3:0]            lookup_head_valid;
-    logic [3:0][9:0]       lookup_head_word;
+    logic [3:0][3:0]       lookup_request;
+    logic [3:0][7:0]       lookup_head_address;
     logic [3:0][2:0]       lookup_head_tag;
     logic [3:0]            lookup_grant;
     logic [3:0]            table_valid;
@@ -350,8 +350,8 @@ module bpe_top (
         .write_valid    (table_write_valid),
         .write_word     (table_write_word),
         .write_data     (table_write_data),
-        .lookup_valid   (lookup_head_valid),
-        .lookup_word    (lookup_head_word),
+        .lookup_request (lookup_request),
+        .lookup_address (lookup_head_address),
         .lookup_tag     (lookup_head_tag),
         .lookup_grant   (lookup_grant),
         .response_valid (table_valid),
@@ -440,8 +440,8 @@ module bpe_top (
         .gather_lane          (gather_lane),
         .gather_addr          (gather_addr),
         .gather_data          (gather_data),
-        .lookup_head_valid    (lookup_head_valid),
-        .lookup_head_word     (lookup_head_word),
+        .lookup_request       (lookup_request),
+        .lookup_head_address  (lookup_head_address),
         .lookup_head_tag      (lookup_head_tag),
         .lookup_grant         (lookup_grant),
         .table_valid          (table_valid),

@@ -16,9 +16,9 @@ module top_cell_table (
     input  logic [9:0]        write_word,
     input  logic [127:0]      write_data,
 
-    // lookup queue heads
-    input  logic [3:0]        lookup_valid,
-    input  logic [3:0][9:0]   lookup_word,
+    // lookup queue heads, one request line per bank
+    input  logic [3:0][3:0]   lookup_request,
+    input  logic [3:0][7:0]   lookup_address,
     input  logic [3:0][2:0]   lookup_tag,
     output logic [3:0]        lookup_grant,
 
@@ -44,8 +44,6 @@ module top_cell_table (
     logic [3:0][2:0]   read_tag;
     logic [3:0][127:0] read_data;
     logic              write_data_clk;
-    logic [3:0][1:0]   lookup_bank;
-    logic [3:0][7:0]   lookup_address;
 
     // ------------------------------------------------------------------------
     // Clear, one word of every bank a cycle
@@ -73,18 +71,13 @@ module top_cell_table (
     // Lookup arbitration, one grant per bank
     // ------------------------------------------------------------------------
 
-    for (genvar lane = 0; lane < 4; lane++) begin : lookup_fields
-        assign lookup_bank[lane]    = lookup_word[lane][9:8];
-        assign lookup_address[lane] = lookup_word[lane][7:0];
-    end
-
     // Lookups come only in the query phase, after the gather's last write,
     // so only the clear is kept out of the arbitration.
     for (genvar bank = 0; bank < 4; bank++) begin : lookup_arbitration
         logic [3:0] request;
 
         for (genvar lane = 0; lane < 4; lane++) begin : lane_request
-            assign request[lane] = lookup_valid[lane] && (lookup_bank[lane] == 2'(bank)) && !clearing;
+            assign request[lane] = lookup_request[lane][bank] && !clearing;
         end
 
         top_rr_arbiter u_arbiter (

@@ -57,6 +57,7 @@ module top_frame (
     logic [3:0][9:0]  ingest_count;
     logic [3:0][9:0]  range_count;
     logic [3:0][12:0] range_left;
+    logic             cycles_low_full;
 
     // ------------------------------------------------------------------------
     // Phase sequence
@@ -185,12 +186,6 @@ module top_frame (
             pass      <= 2'd0;
         end else begin
             cmd_valid <= 1'b0;
-            // CLEAR leaves in the cycle after the first body transfer, ahead of
-            // the frame's first entry write.
-            if (frame_opening) begin
-                cmd_valid <= 1'b1;
-                cmd       <= CMD_CLEAR;
-            end
             if (counts_command) begin
                 cmd_valid <= 1'b1;
                 cmd       <= CMD_COUNTS;
@@ -207,6 +202,14 @@ module top_frame (
             if ((phase == PHASE_GATHER) && gather_done) begin
                 cmd_valid <= 1'b1;
                 cmd       <= CMD_QUERY;
+            end
+            // CLEAR leaves in the cycle after the first body transfer, ahead
+            // of the frame's first entry write. It never meets another
+            // command, and it is taken last so that the late body_valid
+            // passes only the final select.
+            if (frame_opening) begin
+                cmd_valid <= 1'b1;
+                cmd       <= CMD_CLEAR;
             end
         end
     end
@@ -228,14 +231,20 @@ module top_frame (
 
     // The count starts one cycle after the first body transfer and stops on
     // the summary transfer's edge, so from the next cycle it holds the frame
-    // time with both end cycles included.
+    // time with both end cycles included. The upper half takes its carry from
+    // a register that marks the lower half all ones, so no carry runs through
+    // 32 bits in one cycle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            frame_cycles <= 32'd0;
+            frame_cycles    <= 32'd0;
+            cycles_low_full <= 1'b0;
         end else if (frame_start) begin
-            frame_cycles <= 32'd2;
-        end else if (in_flight) begin
-            frame_cycles <= frame_cycles + 32'd1;
+            frame_cycles    <= 32'd2;
+            cycles_low_full <= 1'b0;
+        end else begin
+            frame_cycles[15:0]  <= frame_cycles[15:0] + 16'(in_flight);
+            frame_cycles[31:16] <= frame_cycles[31:16] + 16'(in_flight && cycles_low_full);
+            cycles_low_full     <= in_flight ? (frame_cycles[15:0] == 16'hFFFE) : cycles_low_full;
         end
     end
 

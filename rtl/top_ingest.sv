@@ -39,6 +39,8 @@ module top_ingest (
 
     logic         transfer;
     logic         in_frame;
+    logic         in_frame_next;
+    logic         opening_ready;
     logic         closed;
     logic         closed_next;
     logic [3:0]   startup;
@@ -68,8 +70,11 @@ module top_ingest (
     // Body port and frame boundaries
     // ------------------------------------------------------------------------
 
+    // The opening condition has its own register, so body_valid meets one
+    // gate on its way to the frame logic.
     assign transfer      = body_valid && body_ready;
-    assign frame_opening = transfer && !in_frame;
+    assign frame_opening = body_valid && opening_ready;
+    assign in_frame_next = (in_frame || transfer) && !(transfer && body_last);
     assign closed_next   = (transfer && body_last) || (closed && !summary_sent);
 
     // body_ready rises on the tenth edge after rst_core_n is sampled high,
@@ -84,22 +89,29 @@ module top_ingest (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            in_frame   <= 1'b0;
-            closed     <= 1'b0;
-            body_ready <= 1'b0;
+            in_frame      <= 1'b0;
+            closed        <= 1'b0;
+            body_ready    <= 1'b0;
+            opening_ready <= 1'b0;
         end else begin
-            in_frame   <= (in_frame || transfer) && !(transfer && body_last);
-            closed     <= closed_next;
-            body_ready <= !closed_next && (startup == 4'd8);
+            in_frame      <= in_frame_next;
+            closed        <= closed_next;
+            body_ready    <= !closed_next && (startup == 4'd8);
+            opening_ready <= !closed_next && (startup == 4'd8) && !in_frame_next;
         end
     end
 
-    // cell_shift is held for the whole frame from its first body
+    // cell_shift is held for the whole frame from its first body, with the
+    // size mask of the oversize check. The copy follows cell_shift while a
+    // first body is awaited and no body is in the pipeline, so it does not
+    // wait for body_valid.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_shift <= 4'd12;
-        end else if (frame_opening) begin
+            size_mask   <= 16'hF000;
+        end else if (opening_ready) begin
             frame_shift <= cell_shift;
+            size_mask   <= 16'hFFFF << cell_shift;
         end
     end
 
@@ -166,8 +178,6 @@ module top_ingest (
     // An extent exceeds 2^cell_shift when max - min - 1 has a bit at or above
     // cell_shift. max + ~min gives max - min - 1 with a carry out exactly when
     // max > min, so the check costs one adder.
-    assign size_mask = 16'hFFFF << frame_shift;
-
     for (genvar axis = 0; axis < 3; axis++) begin : axis_key
         assign center_sum[axis]    = {1'b0, body_stage_data[16*axis +: 16]} + {1'b0, body_stage_data[48 + 16*axis +: 16]};
         assign extent[axis]        = {1'b0, body_stage_data[48 + 16*axis +: 16]} + {1'b0, ~body_stage_data[16*axis +: 16]};

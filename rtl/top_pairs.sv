@@ -29,7 +29,6 @@ module top_pairs (
 
     logic [3:0]        head_valid;
     logic [3:0][53:0]  head_data;
-    logic [3:0]        queue_busy;
     logic [3:0]        merge_request;
     logic [3:0]        merge_grant;
     logic              summary_issued;
@@ -47,17 +46,22 @@ module top_pairs (
     for (genvar lane = 0; lane < 4; lane++) begin : lane_queue
         top_queue #(
             .WIDTH (54),
+            .LINES (1),
             .DEPTH (8)
         ) u_queue (
-            .clk         (clk),
-            .rst_n       (rst_n),
-            .test_enable (test_enable),
-            .push        (lane_pair_valid[lane]),
-            .push_data   (lane_pair_data[lane]),
-            .pop         (merge_grant[lane]),
-            .head_valid  (head_valid[lane]),
-            .head_data   (head_data[lane]),
-            .busy        (queue_busy[lane])
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .test_enable     (test_enable),
+            .push            (lane_pair_valid[lane]),
+            .push_request    (1'b1),
+            .push_data       (lane_pair_data[lane]),
+            .grant           (merge_grant[lane]),
+            .request         (head_valid[lane]),
+            .request_data    (head_data[lane]),
+            .granted_valid   (),
+            .granted_request (),
+            .granted_data    (),
+            .busy            ()
         );
     end
 
@@ -84,7 +88,7 @@ module top_pairs (
         end
     end
 
-    assign path_empty    = (queue_busy == 4'b0000) && (lane_pair_valid == 4'b0000);
+    assign path_empty    = (head_valid == 4'b0000) && (lane_pair_valid == 4'b0000);
     assign summary_issue = drain && path_empty && !summary_issued && !skid_valid;
     assign merge_valid   = (merge_grant != 4'b0000) || summary_issue;
 

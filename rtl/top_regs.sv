@@ -38,16 +38,18 @@ module top_regs (
 
     localparam logic [31:0] BLOCK_ID      = 32'h42504531;
 
-    logic [31:0] frames;
-    logic [11:0] bodies;
-    logic [23:0] pairs;
-    logic [31:0] dropped;
-    logic [31:0] oversize;
-    logic [31:0] cycles;
-    logic [31:0] scratch;
-    logic        frame_finished;
-    logic        body_dropped;
-    logic        body_oversize;
+    logic [31:0]       frames;
+    logic [11:0]       bodies;
+    logic [23:0]       pairs;
+    logic [31:0]       dropped;
+    logic [31:0]       oversize;
+    logic [31:0]       cycles;
+    logic [31:0]       scratch;
+    logic              frame_finished;
+    logic              body_dropped;
+    logic              body_oversize;
+    logic [2:0]        count_event;
+    logic [2:0][31:0]  count_value;
 
     // ------------------------------------------------------------------------
     // Writable registers
@@ -88,27 +90,45 @@ module top_regs (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            frames   <= 32'd0;
-            bodies   <= 12'd0;
-            pairs    <= 24'd0;
-            cycles   <= 32'd0;
-            dropped  <= 32'd0;
-            oversize <= 32'd0;
-        end else begin
-            if (frame_finished) begin
-                frames <= frames + 32'd1;
-                bodies <= frame_bodies;
-                pairs  <= frame_pairs;
-                cycles <= frame_cycles;
-            end
-            if (body_dropped) begin
-                dropped <= dropped + 32'd1;
-            end
-            if (body_oversize) begin
-                oversize <= oversize + 32'd1;
-            end
+            bodies <= 12'd0;
+            pairs  <= 24'd0;
+            cycles <= 32'd0;
+        end else if (frame_finished) begin
+            bodies <= frame_bodies;
+            pairs  <= frame_pairs;
+            cycles <= frame_cycles;
         end
     end
+
+    // The event counters step in two halves. The upper half takes its carry
+    // from a register that marks the lower half all ones, so no carry runs
+    // through 32 bits in the cycle of a count.
+    assign count_event = {frame_finished, body_oversize, body_dropped};
+
+    for (genvar counter = 0; counter < 3; counter++) begin : event_count
+        logic        count;
+        logic [31:0] value;
+        logic        low_full;
+
+        assign count = count_event[counter];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                value    <= 32'd0;
+                low_full <= 1'b0;
+            end else begin
+                value[15:0]  <= value[15:0] + 16'(count);
+                value[31:16] <= value[31:16] + 16'(count && low_full);
+                low_full     <= count ? (value[15:0] == 16'hFFFE) : low_full;
+            end
+        end
+
+        assign count_value[counter] = value;
+    end
+
+    assign dropped  = count_value[0];
+    assign oversize = count_value[1];
+    assign frames   = count_value[2];
 
     // ------------------------------------------------------------------------
     // Read mux

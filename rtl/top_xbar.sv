@@ -94,8 +94,8 @@ module top_xbar (
     input  logic [127:0]          gather_data,
 
     // cell-table lookups
-    output logic [3:0]            lookup_head_valid,
-    output logic [3:0][9:0]       lookup_head_word,
+    output logic [3:0][3:0]       lookup_request,
+    output logic [3:0][7:0]       lookup_head_address,
     output logic [3:0][2:0]       lookup_head_tag,
     input  logic [3:0]            lookup_grant,
     input  logic [3:0]            table_valid,
@@ -133,19 +133,19 @@ module top_xbar (
     logic [3:0]            lookup_valid;
     logic [3:0][2:0]       lookup_tag;
     logic [3:0][127:0]     lookup_data;
-    logic [3:0]            scatter_head_valid;
-    logic [3:0][2:0]       scatter_head_sram;
+    logic [3:0][7:0]       scatter_request;
     logic [3:0]            scatter_grant;
     logic [3:0]            scatter_granted_valid;
-    logic [3:0][2:0]       scatter_granted_sram;
+    // The one-hot granted lines are unpacked arrays, because Icarus takes no
+    // variable bit of a variable element of a packed array.
+    logic [7:0]            scatter_granted_sram [4];
     logic [3:0][7:0]       scatter_granted_word;
     logic [3:0][22:0]      scatter_granted_entry;
     logic [3:0]            scatter_busy;
-    logic [3:0]            fetch_head_valid;
-    logic [3:0][1:0]       fetch_head_lane;
+    logic [3:0][3:0]       fetch_request;
     logic [3:0]            fetch_grant;
     logic [3:0]            fetch_granted_valid;
-    logic [3:0][1:0]       fetch_granted_lane;
+    logic [3:0]            fetch_granted_lane [4];
     logic [3:0][8:0]       fetch_granted_addr;
     logic [3:0][3:0]       fetch_granted_tag;
     logic [3:0]            response_valid;
@@ -164,7 +164,7 @@ module top_xbar (
         logic [3:0] request;
 
         for (genvar source = 0; source < 4; source++) begin : source_request
-            assign request[source] = scatter_head_valid[source] && (scatter_head_sram[source] == 3'(sram));
+            assign request[source] = scatter_request[source][sram];
         end
 
         top_rr_arbiter u_arbiter (
@@ -197,12 +197,12 @@ module top_xbar (
             write1_addr[lane]  = write1_valid[lane] ? ingest_addr[8:1] : 8'd0;
             write1_entry[lane] = write1_valid[lane] ? ingest_entry : 23'd0;
             for (int source = 0; source < 4; source++) begin
-                if (scatter_granted_valid[source] && (scatter_granted_sram[source] == {2'(lane), 1'b0})) begin
+                if (scatter_granted_valid[source] && scatter_granted_sram[source][2*lane]) begin
                     write0_valid[lane] = 1'b1;
                     write0_addr[lane]  = write0_addr[lane] | scatter_granted_word[source];
                     write0_entry[lane] = write0_entry[lane] | scatter_granted_entry[source];
                 end
-                if (scatter_granted_valid[source] && (scatter_granted_sram[source] == {2'(lane), 1'b1})) begin
+                if (scatter_granted_valid[source] && scatter_granted_sram[source][2*lane+1]) begin
                     write1_valid[lane] = 1'b1;
                     write1_addr[lane]  = write1_addr[lane] | scatter_granted_word[source];
                     write1_entry[lane] = write1_entry[lane] | scatter_granted_entry[source];
@@ -224,7 +224,7 @@ module top_xbar (
         logic [3:0] request;
 
         for (genvar requester = 0; requester < 4; requester++) begin : requester_request
-            assign request[requester] = fetch_head_valid[requester] && (fetch_head_lane[requester] == 2'(target));
+            assign request[requester] = fetch_request[requester][target];
         end
 
         top_rr_arbiter u_arbiter (
@@ -252,7 +252,7 @@ module top_xbar (
             serve_addr[target]  = 9'd0;
             serve_tag[target]   = 6'd0;
             for (int requester = 0; requester < 4; requester++) begin
-                if (fetch_granted_valid[requester] && (fetch_granted_lane[requester] == 2'(target))) begin
+                if (fetch_granted_valid[requester] && fetch_granted_lane[requester][target]) begin
                     serve_valid[target] = 1'b1;
                     serve_addr[target]  = serve_addr[target] | fetch_granted_addr[requester];
                     serve_tag[target]   = serve_tag[target] | {2'(requester), fetch_granted_tag[requester]};
@@ -404,23 +404,21 @@ module top_xbar (
         .lookup_valid          (lookup_valid[0]),
         .lookup_tag            (lookup_tag[0]),
         .lookup_data           (lookup_data[0]),
-        .scatter_head_valid    (scatter_head_valid[0]),
-        .scatter_head_sram     (scatter_head_sram[0]),
+        .scatter_request       (scatter_request[0]),
         .scatter_grant         (scatter_grant[0]),
         .scatter_granted_valid (scatter_granted_valid[0]),
         .scatter_granted_sram  (scatter_granted_sram[0]),
         .scatter_granted_word  (scatter_granted_word[0]),
         .scatter_granted_entry (scatter_granted_entry[0]),
         .scatter_busy          (scatter_busy[0]),
-        .fetch_head_valid      (fetch_head_valid[0]),
-        .fetch_head_lane       (fetch_head_lane[0]),
+        .fetch_request         (fetch_request[0]),
         .fetch_grant           (fetch_grant[0]),
         .fetch_granted_valid   (fetch_granted_valid[0]),
         .fetch_granted_lane    (fetch_granted_lane[0]),
         .fetch_granted_addr    (fetch_granted_addr[0]),
         .fetch_granted_tag     (fetch_granted_tag[0]),
-        .lookup_head_valid     (lookup_head_valid[0]),
-        .lookup_head_word      (lookup_head_word[0]),
+        .lookup_request        (lookup_request[0]),
+        .lookup_head_address   (lookup_head_address[0]),
         .lookup_head_tag       (lookup_head_tag[0]),
         .lookup_grant          (lookup_grant[0]),
         .count_valid           (count_valid[0]),
@@ -520,23 +518,21 @@ module top_xbar (
         .lookup_valid          (lookup_valid[1]),
         .lookup_tag            (lookup_tag[1]),
         .lookup_data           (lookup_data[1]),
-        .scatter_head_valid    (scatter_head_valid[1]),
-        .scatter_head_sram     (scatter_head_sram[1]),
+        .scatter_request       (scatter_request[1]),
         .scatter_grant         (scatter_grant[1]),
         .scatter_granted_valid (scatter_granted_valid[1]),
         .scatter_granted_sram  (scatter_granted_sram[1]),
         .scatter_granted_word  (scatter_granted_word[1]),
         .scatter_granted_entry (scatter_granted_entry[1]),
         .scatter_busy          (scatter_busy[1]),
-        .fetch_head_valid      (fetch_head_valid[1]),
-        .fetch_head_lane       (fetch_head_lane[1]),
+        .fetch_request         (fetch_request[1]),
         .fetch_grant           (fetch_grant[1]),
         .fetch_granted_valid   (fetch_granted_valid[1]),
         .fetch_granted_lane    (fetch_granted_lane[1]),
         .fetch_granted_addr    (fetch_granted_addr[1]),
         .fetch_granted_tag     (fetch_granted_tag[1]),
-        .lookup_head_valid     (lookup_head_valid[1]),
-        .lookup_head_word      (lookup_head_word[1]),
+        .lookup_request        (lookup_request[1]),
+        .lookup_head_address   (lookup_head_address[1]),
         .lookup_head_tag       (lookup_head_tag[1]),
         .lookup_grant          (lookup_grant[1]),
         .count_valid           (count_valid[1]),
@@ -636,23 +632,21 @@ module top_xbar (
         .lookup_valid          (lookup_valid[2]),
         .lookup_tag            (lookup_tag[2]),
         .lookup_data           (lookup_data[2]),
-        .scatter_head_valid    (scatter_head_valid[2]),
-        .scatter_head_sram     (scatter_head_sram[2]),
+        .scatter_request       (scatter_request[2]),
         .scatter_grant         (scatter_grant[2]),
         .scatter_granted_valid (scatter_granted_valid[2]),
         .scatter_granted_sram  (scatter_granted_sram[2]),
         .scatter_granted_word  (scatter_granted_word[2]),
         .scatter_granted_entry (scatter_granted_entry[2]),
         .scatter_busy          (scatter_busy[2]),
-        .fetch_head_valid      (fetch_head_valid[2]),
-        .fetch_head_lane       (fetch_head_lane[2]),
+        .fetch_request         (fetch_request[2]),
         .fetch_grant           (fetch_grant[2]),
         .fetch_granted_valid   (fetch_granted_valid[2]),
         .fetch_granted_lane    (fetch_granted_lane[2]),
         .fetch_granted_addr    (fetch_granted_addr[2]),
         .fetch_granted_tag     (fetch_granted_tag[2]),
-        .lookup_head_valid     (lookup_head_valid[2]),
-        .lookup_head_word      (lookup_head_word[2]),
+        .lookup_request        (lookup_request[2]),
+        .lookup_head_address   (lookup_head_address[2]),
         .lookup_head_tag       (lookup_head_tag[2]),
         .lookup_grant          (lookup_grant[2]),
         .count_valid           (count_valid[2]),
@@ -752,23 +746,21 @@ module top_xbar (
         .lookup_valid          (lookup_valid[3]),
         .lookup_tag            (lookup_tag[3]),
         .lookup_data           (lookup_data[3]),
-        .scatter_head_valid    (scatter_head_valid[3]),
-        .scatter_head_sram     (scatter_head_sram[3]),
+        .scatter_request       (scatter_request[3]),
         .scatter_grant         (scatter_grant[3]),
         .scatter_granted_valid (scatter_granted_valid[3]),
         .scatter_granted_sram  (scatter_granted_sram[3]),
         .scatter_granted_word  (scatter_granted_word[3]),
         .scatter_granted_entry (scatter_granted_entry[3]),
         .scatter_busy          (scatter_busy[3]),
-        .fetch_head_valid      (fetch_head_valid[3]),
-        .fetch_head_lane       (fetch_head_lane[3]),
+        .fetch_request         (fetch_request[3]),
         .fetch_grant           (fetch_grant[3]),
         .fetch_granted_valid   (fetch_granted_valid[3]),
         .fetch_granted_lane    (fetch_granted_lane[3]),
         .fetch_granted_addr    (fetch_granted_addr[3]),
         .fetch_granted_tag     (fetch_granted_tag[3]),
-        .lookup_head_valid     (lookup_head_valid[3]),
-        .lookup_head_word      (lookup_head_word[3]),
+        .lookup_request        (lookup_request[3]),
+        .lookup_head_address   (lookup_head_address[3]),
         .lookup_head_tag       (lookup_head_tag[3]),
         .lookup_grant          (lookup_grant[3]),
         .count_valid           (count_valid[3]),

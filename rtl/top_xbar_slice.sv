@@ -99,28 +99,26 @@ module top_xbar_slice (
     input  logic [2:0]    lookup_tag,
     input  logic [127:0]  lookup_data,
 
-    // scatter queue
-    output logic          scatter_head_valid,
-    output logic [2:0]    scatter_head_sram,
+    // scatter queue, one request line per destination sort SRAM
+    output logic [7:0]    scatter_request,
     input  logic          scatter_grant,
     output logic          scatter_granted_valid,
-    output logic [2:0]    scatter_granted_sram,
+    output logic [7:0]    scatter_granted_sram,
     output logic [7:0]    scatter_granted_word,
     output logic [22:0]   scatter_granted_entry,
     output logic          scatter_busy,
 
-    // fetch queue
-    output logic          fetch_head_valid,
-    output logic [1:0]    fetch_head_lane,
+    // fetch queue, one request line per target lane
+    output logic [3:0]    fetch_request,
     input  logic          fetch_grant,
     output logic          fetch_granted_valid,
-    output logic [1:0]    fetch_granted_lane,
+    output logic [3:0]    fetch_granted_lane,
     output logic [8:0]    fetch_granted_addr,
     output logic [3:0]    fetch_granted_tag,
 
-    // lookup queue
-    output logic          lookup_head_valid,
-    output logic [9:0]    lookup_head_word,
+    // lookup queue, one request line per cell-table bank
+    output logic [3:0]    lookup_request,
+    output logic [7:0]    lookup_head_address,
     output logic [2:0]    lookup_head_tag,
     input  logic          lookup_grant,
 
@@ -138,8 +136,11 @@ module top_xbar_slice (
     output logic          lane_pair_done
 );
 
-    logic [33:0] scatter_head;
-    logic [14:0] fetch_head;
+    logic [7:0]  scatter_sram;
+    logic [3:0]  fetch_lane;
+    logic [3:0]  lookup_bank;
+    logic [30:0] scatter_granted;
+    logic [12:0] fetch_granted;
     logic        scatter_queue_busy;
     logic        write0_clk;
     logic        write1_clk;
@@ -147,7 +148,6 @@ module top_xbar_slice (
     logic        lookup_clk;
     logic        response_clk;
     logic        pair_clk;
-    logic        granted_clk;
 
     // ------------------------------------------------------------------------
     // Lane reset and control
@@ -319,98 +319,88 @@ module top_xbar_slice (
     // Scatter queue
     // ------------------------------------------------------------------------
 
+    assign scatter_sram = 8'b00000001 << {sort_out_lane, sort_out_addr[0]};
+
     top_queue #(
-        .WIDTH (34),
+        .WIDTH (31),
+        .LINES (8),
         .DEPTH (8)
     ) u_scatter_queue (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_enable (test_enable),
-        .push        (sort_out_valid),
-        .push_data   ({sort_out_lane, sort_out_addr, sort_out_entry}),
-        .pop         (scatter_grant),
-        .head_valid  (scatter_head_valid),
-        .head_data   (scatter_head),
-        .busy        (scatter_queue_busy)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_enable     (test_enable),
+        .push            (sort_out_valid),
+        .push_request    (scatter_sram),
+        .push_data       ({sort_out_addr[8:1], sort_out_entry}),
+        .grant           (scatter_grant),
+        .request         (scatter_request),
+        .request_data    (),
+        .granted_valid   (scatter_granted_valid),
+        .granted_request (scatter_granted_sram),
+        .granted_data    (scatter_granted),
+        .busy            (scatter_queue_busy)
     );
 
-    assign scatter_head_sram = {scatter_head[33:32], scatter_head[23]};
+    assign scatter_granted_word  = scatter_granted[30:23];
+    assign scatter_granted_entry = scatter_granted[22:0];
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            scatter_granted_valid <= 1'b0;
-        end else begin
-            scatter_granted_valid <= scatter_grant;
-        end
-    end
-
-    bpe_clock_gate u_granted_gate (
-        .clk         (clk),
-        .enable      (scatter_grant || !rst_n),
-        .test_enable (test_enable),
-        .gated_clk   (granted_clk)
-    );
-
-    always_ff @(posedge granted_clk) begin
-        scatter_granted_sram  <= scatter_head_sram;
-        scatter_granted_word  <= scatter_head[31:24];
-        scatter_granted_entry <= scatter_head[22:0];
-    end
-
-    assign scatter_busy = scatter_queue_busy || scatter_granted_valid || sort_in_wr0_valid || sort_in_wr1_valid;
+    assign scatter_busy = scatter_queue_busy || sort_in_wr0_valid || sort_in_wr1_valid;
 
     // ------------------------------------------------------------------------
     // Fetch queue
     // ------------------------------------------------------------------------
 
+    assign fetch_lane = 4'b0001 << fetch_req_lane;
+
     top_queue #(
-        .WIDTH (15),
+        .WIDTH (13),
+        .LINES (4),
         .DEPTH (10)
     ) u_fetch_queue (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_enable (test_enable),
-        .push        (fetch_req_valid),
-        .push_data   ({fetch_req_lane, fetch_req_addr, fetch_req_tag}),
-        .pop         (fetch_grant),
-        .head_valid  (fetch_head_valid),
-        .head_data   (fetch_head),
-        .busy        ()
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_enable     (test_enable),
+        .push            (fetch_req_valid),
+        .push_request    (fetch_lane),
+        .push_data       ({fetch_req_addr, fetch_req_tag}),
+        .grant           (fetch_grant),
+        .request         (fetch_request),
+        .request_data    (),
+        .granted_valid   (fetch_granted_valid),
+        .granted_request (fetch_granted_lane),
+        .granted_data    (fetch_granted),
+        .busy            ()
     );
 
-    assign fetch_head_lane = fetch_head[14:13];
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            fetch_granted_valid <= 1'b0;
-        end else begin
-            fetch_granted_valid <= fetch_grant;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        fetch_granted_lane <= fetch_head[14:13];
-        fetch_granted_addr <= fetch_head[12:4];
-        fetch_granted_tag  <= fetch_head[3:0];
-    end
+    assign fetch_granted_addr = fetch_granted[12:4];
+    assign fetch_granted_tag  = fetch_granted[3:0];
 
     // ------------------------------------------------------------------------
     // Lookup queue
     // ------------------------------------------------------------------------
 
+    // The bank address register beside the cell table takes the offered
+    // head in the grant cycle.
+    assign lookup_bank = 4'b0001 << lookup_req_word[9:8];
+
     top_queue #(
-        .WIDTH (13),
+        .WIDTH (11),
+        .LINES (4),
         .DEPTH (7)
     ) u_lookup_queue (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_enable (test_enable),
-        .push        (lookup_req_valid),
-        .push_data   ({lookup_req_word, lookup_req_tag}),
-        .pop         (lookup_grant),
-        .head_valid  (lookup_head_valid),
-        .head_data   ({lookup_head_word, lookup_head_tag}),
-        .busy        ()
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_enable     (test_enable),
+        .push            (lookup_req_valid),
+        .push_request    (lookup_bank),
+        .push_data       ({lookup_req_word[7:0], lookup_req_tag}),
+        .grant           (lookup_grant),
+        .request         (lookup_request),
+        .request_data    ({lookup_head_address, lookup_head_tag}),
+        .granted_valid   (),
+        .granted_request (),
+        .granted_data    (),
+        .busy            ()
     );
 
 endmodule
