@@ -284,7 +284,11 @@ The partition size follows from its area at 52% utilization and an aspect
 ratio of 1.6. With 24,000 cells at about 0.13 um2 plus 15% for scan, tree
 and repair (3,600 um2) and 4,214 um2 of SRAMs (four 8.36 x 42 um and two
 16.72 x 84 um), the core is about 15,000 um2, or 97 x 155 um. The first
-synthesis sets the final figure.
+synthesis sets the final figure. The flow sizes the core from the
+synthesized cell area plus 15%, and the SRAMs, at 52%. With the lane's
+9,545 um2 of synthesized cells at G = 4 this gives a core of
+112.32 x 181.44 um (20,379 um2) inside a die of 114.48 x 183.60 um, and
+placement then reports 49.8% utilization.
 
 The lane's ports all lie on its south edge on M3 and M5, grouped by
 interface in the same order in every lane. The lane has about 750 port
@@ -293,8 +297,9 @@ bits, against about 2,700 M3 tracks and 2,000 M5 tracks across 97 um.
 One third of the lane's M6 tracks is left to cluster buses that cross the
 row. It is three horizontal bands of about 17 um, evenly spaced, at the
 same height in every lane, kept free of lane wires and supply straps and
-left open in the lane's abstract. No SRAM lies wholly inside a band, which
-the SRAM heights of 42 um and 84 um already ensure.
+left open in the lane's abstract. With the lane's height of 183.6 um each
+band is 20.4 um, a ninth of the height. No SRAM lies wholly inside a band,
+which the SRAM heights of 42 um and 84 um already ensure.
 
 7.2 Top
 -------
@@ -307,6 +312,8 @@ of the strip near the crossbar, and the box store stands upright beside
 it, which sets the strip's height at about 200 um (the 2048 x 39 macro is
 166.6 um tall). Ingest and pair merge lie near the body and pair ports on
 the die's south edge. The top routes to M7, and M8 and M9 carry power.
+With the lane as built, the channels are 8.64 um, the strip is 198.72 um
+tall, and the die is 483.84 x 382.32 um.
 
 8. Power grid
 =============

@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. README.rst : table of implementation runs
+.. ===========================================================================
+
+====================
+Implementation runs
+====================
+
+1. Run table
+============
+
+Each row is one run of a level, at 888.89 ps at the slow corner with scan
+flops, clock gates, 5% derates and 30 ps setup uncertainty. Placement
+timing uses the placer's parasitic estimate, and the SRAMs have only a
+typical view, so every figure is an estimate until extraction. Hold is
+given from the clock-tree stage on, overflow from global routing on, and
+DRC from detailed routing on. Design area counts every instance, SRAMs
+and lanes included, and utilization is taken over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Design area (um2)
+     - Utilization
+   * - lane-place-1
+     - 8e63373
+     - bpe_lane
+     - Detailed placement
+     - +48.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 10,155
+     - 50%
+   * - top-place-1
+     - 8e63373
+     - bpe_top
+     - Detailed placement
+     - -126.5
+     - -11,410
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-place-2
+     - 1d1d84b
+     - bpe_top
+     - Detailed placement
+     - +1.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 106,636
+     - 58%
+   * - top-place-3
+     - 6f99299
+     - bpe_top
+     - Detailed placement
+     - +13.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 106,645
+     - 57.8%
+
+2. Records
+==========
+
+The runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Decision
+   * - ``first_synthesis.rst``
+     - Cell counts against the estimates, and ``GROUP_SIZE`` = 4
+   * - ``top_placement.rst``
+     - The top's scatter queues and the strip crossing
