@@ -791,6 +791,23 @@ module bpe_top (
         assign lookup_req_bank[lane] = lookup_req_word[lane][9:8];
     end
 
+    // The checks start after a reset of at least four cycles. From an
+    // unknown start state the synchronized reset can pulse low for up to two
+    // cycles before the real reset, and the lanes are not cleared by that.
+    logic [2:0] check_reset_cycles = 3'd0;
+    logic       check_armed        = 1'b0;
+
+    always_ff @(posedge clk_core) begin
+        if (core_rst_n) begin
+            check_reset_cycles <= 3'd0;
+        end else if (check_reset_cycles != 3'd7) begin
+            check_reset_cycles <= check_reset_cycles + 3'd1;
+        end
+        if (check_reset_cycles == 3'd4) begin
+            check_armed <= 1'b1;
+        end
+    end
+
     for (genvar lane = 0; lane < 4; lane++) begin : lane_check
         logic [9:0] fetch_open;
         logic [9:0] fetch_clean;
@@ -864,13 +881,13 @@ module bpe_top (
 
                 // responses, counted at the top's output register
                 if (box_in_valid[lane] && !box_in_write[lane]) begin
-                    assert (fetch_open[box_in_tag[lane]]);
-                    assert (!fetch_clean[box_in_tag[lane]] || (fetch_age[box_in_tag[lane]] == 5'd8));
+                    assert (!check_armed || fetch_open[box_in_tag[lane]]);
+                    assert (!check_armed || !fetch_clean[box_in_tag[lane]] || (fetch_age[box_in_tag[lane]] == 5'd8));
                     fetch_open[box_in_tag[lane]] <= 1'b0;
                 end
                 if (lookup_resp_valid[lane]) begin
-                    assert (lookup_open[lookup_resp_tag[lane]]);
-                    assert (!lookup_clean[lookup_resp_tag[lane]] || (lookup_age[lookup_resp_tag[lane]] == 5'd5));
+                    assert (!check_armed || lookup_open[lookup_resp_tag[lane]]);
+                    assert (!check_armed || !lookup_clean[lookup_resp_tag[lane]] || (lookup_age[lookup_resp_tag[lane]] == 5'd5));
                     lookup_open[lookup_resp_tag[lane]] <= 1'b0;
                 end
 

@@ -75,6 +75,39 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - 106,645
      - 57.8%
+   * - lane-cts-1
+     - b6b2d1b
+     - bpe_lane
+     - Clock tree
+     - -10.7
+     - -42.3
+     - +9.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lane-grt-1
+     - b6b2d1b
+     - bpe_lane
+     - Global route
+     - -0.7
+     - -1.4
+     - +4.3
+     - 0
+     - n/a
+     - 10,604
+     - 52.0%
+   * - lane-route-1
+     - b6b2d1b
+     - bpe_lane
+     - Detailed route, stopped after two iterations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,506
+     - 10,604
+     - 52.0%
 
 2. Records
 ==========
@@ -90,3 +123,5 @@ The runs that decided something have a record of their own.
      - Cell counts against the estimates, and ``GROUP_SIZE`` = 4
    * - ``top_placement.rst``
      - The top's scatter queues and the strip crossing
+   * - ``lane_route.rst``
+     - The lane's clock tree, SRAM clock pins and the stopped detailed route

@@ -24,8 +24,11 @@ the flow of both levels through detailed placement at 888.89 ps with
 placed setup met at the slow corner; scan insertion with chains checked
 by shift simulation; the four-state reset simulation; CI.
 
-Open: clock trees, routing, GDS and the full `signoff` run at both levels
-(`signoff/pending`); hold repair; the lane's timing views carry no clock
+Open: routing, GDS and the full `signoff` run at both levels
+(`signoff/pending`). The lane has been taken through its clock tree and
+global route (setup WNS -0.7 ps, hold +4.3 ps, no overflow), and its
+detailed route was stopped after two iterations with 1,506 violations
+(`runs/lane_route.rst`). Also open: hold repair at the top; the lane's timing views carry no clock
 insertion delay yet, so the top's boundary timing is optimistic; static
 IR drop; flat timing across the hierarchy; the RTL freeze. The lane is
 1.8 times and the top 2.3 times their cell estimates (`runs/first_synthesis.rst`).
