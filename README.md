@@ -22,7 +22,9 @@ with all 31 SRAMs; the independent testbench, whose twelve runs pass in
 `signoff` at both levels with coverage and mutants; constraints by mode;
 the flow of both levels through detailed placement at 888.89 ps with
 placed setup met at the slow corner; scan insertion with chains checked
-by shift simulation; the four-state reset simulation; CI.
+by shift simulation; the four-state reset simulation; gate-level runs of
+the lane's synthesized netlist in `signoff` (all twelve pass, commit
+48b0ef7); CI.
 
 Open: routing, GDS and the full `signoff` run at both levels
 (`signoff/pending`). The lane has been taken through its clock tree and
