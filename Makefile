@@ -194,6 +194,25 @@ top-images: top-place
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level to GDS, the sign-off command at each, then the project's own
+# checks. Each step runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_STEPS = lane-signoff top-signoff scan-sim-final fourstate targets flat-timing
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
 include tests/checks.mk
+include tests/targets.mk
 include tests/ci.mk
 include flow/route.mk
+include flow/flat.mk

@@ -2,7 +2,8 @@
 # route.mk : clock tree, routing, fill and GDS of lane and top
 # ============================================================================
 
-.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff
+.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff lane-views-final lane-images-final \
+        top-cts top-grt top-route top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
 # bpe_lane
@@ -41,5 +42,79 @@ lane-final: lane-route
 	$(STAGE) $(LANE_RESULTS)/6_final.gds "$(LANE_SETTINGS)" $(LANE_FINAL_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-finish && $(LANE_LAYOUT_ORFS) do-gds"
 
-lane-signoff: lane-final
-	signoff run signoff/bpe_lane.toml --out build/signoff-lane
+# Timing models of the final lane from its extracted parasitics, one
+# session a corner, for the top's clock tree onwards and for sign-off.
+# $(1) database, $(2) folder, $(3) further variables
+lane_views = mkdir -p $(2) && for view in WC:slow BC:fast TC:typical; do \
+               $(LANE_ORFS) CORNER=\$${view%%:*} run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+                 RUN_LOG_NAME_STEM=views_$(notdir $(2))_\$${view\#\#*:} VIEW_DB=$(1) \
+                 VIEW_SDC=$(LANE_FLOW)/func.sdc VIEW_LIB=$(2)/bpe_lane_\$${view\#\#*:}.lib $(3) \
+               || exit 1; \
+             done
+
+lane-views-final: lane-final
+	$(STAGE) $(LANE_WORK)/views/final/bpe_lane_slow.lib "$(LANE_SETTINGS)" $(LANE_RESULTS)/6_final.odb \
+	  $(LANE_RESULTS)/6_final.spef $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl -- \
+	  bash -c "$(call lane_views,$(LANE_RESULTS)/6_final.odb,$(LANE_WORK)/views/final,VIEW_SPEF=$(LANE_RESULTS)/6_final.spef)"
+
+lane-images-final: lane-final
+	IMAGE_DB=$(LANE_RESULTS)/6_final.odb IMAGE_DIR=$(CURDIR)/runs IMAGE_VIEWS=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(CURDIR)/flow/common/images.tcl
+
+lane-signoff: lane-final lane-views-final
+	signoff run signoff/bpe_lane.toml
+
+# ============================================================================
+# bpe_top
+# ============================================================================
+
+TOP_LAYOUT_ORFS = cd $(TOP_WORK) && $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/layout.mk \
+                  WORK_HOME=$(TOP_WORK) LANE_BUILD=$(LANE_WORK)
+
+TOP_LAYOUT_CONFIG = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layout.mk
+
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+                 $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
+                 $(TOP_FLOW)/tree_pre.tcl $(CURDIR)/flow/common/tree_pre.tcl \
+                 $(CURDIR)/flow/common/tree_post.tcl \
+                 $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
+
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG)
+
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG)
+
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
+                   $(TOP_FLOW)/final_pre.tcl $(LANE_RESULTS)/6_final.gds
+
+# Bump feed points, written into the top's sign-off configuration
+top-bumps: top-floorplan
+	BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) $(TOP_FLOW)/bumps.tcl \
+	  | grep '^sources\|^  \[\|^\]' > $(TOP_WORK)/bumps.toml
+	awk -v bumps=$(TOP_WORK)/bumps.toml \
+	  '/^# bumps end/ { while ((getline line < bumps) > 0) print line; skip = 0 } \
+	   !skip { print } /^# bumps begin/ { skip = 1 }' \
+	  signoff/bpe_top.toml > $(TOP_WORK)/bpe_top.toml
+	mv $(TOP_WORK)/bpe_top.toml signoff/bpe_top.toml
+
+top-cts: top-place lane-views-final
+	$(STAGE) $(TOP_RESULTS)/4_cts.odb "$(TOP_SETTINGS)" $(TOP_CTS_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) do-cts"
+
+top-grt: top-cts
+	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS)" $(TOP_GRT_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) do-grt"
+
+top-route: top-grt
+	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_ROUTE_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+top-final: top-route lane-final
+	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS)" $(TOP_FINAL_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) do-finish && $(TOP_LAYOUT_ORFS) do-gds"
+
+top-images-final: top-final
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_DIR=$(CURDIR)/runs IMAGE_VIEWS=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(CURDIR)/flow/common/images.tcl
+
+top-signoff: top-final lane-views-final
+	signoff run signoff/bpe_top.toml

@@ -37,7 +37,10 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.60
+# The top's own logic fills a tenth of the strip. At a density of 0.60 the
+# placer packed it into a band about 15 um tall under the lanes' ports,
+# where global routing could not remove the overflow, so it spreads wider.
+export PLACE_DENSITY          = 0.30
 export GPL_TIMING_DRIVEN      = 1
 # Routability-driven placement kept inflating the crossbar under the lanes'
 # 3,000 south-edge pins and did not settle, so the top places for timing.

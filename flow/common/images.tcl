@@ -29,7 +29,23 @@ set placement_view {
     {{Misc/Scale bar} true}
 }
 
-foreach {view options} [list floorplan $floorplan_view placement $placement_view] {
+set routed_view {
+    {Nets/Power false}
+    {Nets/Ground false}
+    {Nets/Signal true}
+    {Nets/Clock true}
+    {Instances/StdCells/* true}
+    {Instances/Macro true}
+    {{Misc/Scale bar} true}
+}
+
+# IMAGE_VIEWS picks the views, floorplan and placement by default.
+set views {floorplan placement}
+if {[info exists ::env(IMAGE_VIEWS)]} {
+    set views $::env(IMAGE_VIEWS)
+}
+foreach view $views {
+    set options [set ${view}_view]
     set arguments {}
     foreach option $options {
         lappend arguments -display_option $option

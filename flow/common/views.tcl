@@ -6,13 +6,19 @@
 # a session with several corners gives every view the slow clock-to-output.
 # VIEW_DB names the database, VIEW_SDC its functional constraints and
 # VIEW_LIB the model to write. VIEW_IDEAL_CLOCK=1 marks a database that has
-# no clock tree yet.
+# no clock tree yet, and VIEW_SPEF gives the extracted parasitics of a routed
+# one.
+
+set ideal_clock [expr {[info exists ::env(VIEW_IDEAL_CLOCK)] && $::env(VIEW_IDEAL_CLOCK)}]
 
 source $::env(PLATFORM_TCL)
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+if {!$ideal_clock} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 
 # A driving cell on a clock port would count into every arc of the model.
@@ -23,24 +29,38 @@ foreach clock [all_clocks] {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model $::env(VIEW_LIB)
 
+# The top's tree builder balances a block by its clock tree path, and the
+# model gives the earliest and the latest register, 260 ps apart in the lane.
+# The port budgets count from the mean arrival over the lane's registers, so
+# both paths are set to that mean, which the top's registers must then meet.
 # Before the clock tree one bare net reaches every register, and the model
-# gives its delay, several ns, as the clock tree path. The data arcs count
-# from an ideal clock at the registers, so that path is set to zero to
-# match them, and the top sees the lane with an ideal clock as its own.
-if {[info exists ::env(VIEW_IDEAL_CLOCK)] && $::env(VIEW_IDEAL_CLOCK)} {
-    set file [open $::env(VIEW_LIB)]
-    set text [read $file]
-    close $file
-    set count [regsub -all {(timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} \
-                   $text {\10.0\30.0\4} text]
-    if {$count == 0} {
-        error "views: no clock tree path in $::env(VIEW_LIB)"
-    }
-    set file [open $::env(VIEW_LIB) w]
-    puts -nonewline $file $text
-    close $file
-    puts "views: $count clock tree paths set to an ideal clock"
+# gives its delay, several ns, as the clock tree path. There the data arcs
+# count from an ideal clock, so the path is set to zero.
+if {[llength [all_clocks]] != 1} {
+    error "views: expected one clock, found [llength [all_clocks]]"
 }
+if {$ideal_clock} {
+    set latency 0.0
+} else {
+    set latency [format %.3f [mean_clock_arrival [get_full_name [all_clocks]]]]
+}
+
+set file [open $::env(VIEW_LIB)]
+set text [read $file]
+close $file
+set count [regsub -all {(timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} \
+               $text "\\1$latency\\3$latency\\4" text]
+if {$count == 0} {
+    error "views: no clock tree path in $::env(VIEW_LIB)"
+}
+set file [open $::env(VIEW_LIB) w]
+puts -nonewline $file $text
+close $file
+puts "views: $count clock tree paths set to $latency"

@@ -1,0 +1,21 @@
+# ============================================================================
+# tree_pre.tcl : top SRAM clock pins off the net, lanes kept
+# ============================================================================
+
+source $::env(COMMON_FLOW_DIR)/tree_pre.tcl
+
+# The lanes stay on the tree, whose builder balances them by the clock tree
+# path of their views. Only the SRAMs wait for tree_post.tcl.
+set block [ord::get_db_block]
+set srams {}
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] getName] eq "bpe_lane"} {
+        [$inst findITerm $pin_name] connect [$block findNet $net_name]
+    } else {
+        lappend srams $entry
+    }
+}
+puts "tree_pre: [expr {[llength $::sram_clock_pins] - [llength $srams]}] lane clock pins put back"
+set ::sram_clock_pins $srams

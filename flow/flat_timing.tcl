@@ -1,0 +1,287 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of bpe_top across its lane boundaries
+# ============================================================================
+
+# Run in sta, one session a corner and mode, from flat.mk, which sets the
+# FLAT_* variables. FLAT_PARASITICS=none and FLAT_CLOCKS=ideal serve only
+# development runs on databases that have no extraction or no clock tree.
+
+set corner     $::env(FLAT_CORNER)
+set mode       $::env(FLAT_MODE)
+set parasitics $::env(FLAT_PARASITICS)
+set clocks     $::env(FLAT_CLOCKS)
+
+if {$parasitics ni {extracted none}} {
+    error "flat: FLAT_PARASITICS is '$parasitics', not extracted or none"
+}
+if {$clocks ni {propagated ideal}} {
+    error "flat: FLAT_CLOCKS is '$clocks', not propagated or ideal"
+}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set inputs [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_SDC)]
+if {$parasitics eq "extracted"} {
+    lappend inputs $::env(FLAT_LANE_SPEF) $::env(FLAT_TOP_SPEF)
+}
+if {![llength $::env(FLAT_LIBS)] || ![llength $::env(FLAT_MACRO_LIBS)]} {
+    error "flat: missing input, no Liberty files for corner $corner"
+}
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_MACRO_LIBS) $inputs] {
+    if {![file readable $file]} {
+        error "flat: missing input '$file'"
+    }
+}
+
+# ============================================================================
+# Libraries and netlists
+# ============================================================================
+
+# The kit's libraries come first, since the first Liberty read sets the
+# units (ps and fF), and the SRAM views are in ns and pF.
+foreach lib [concat $::env(FLAT_LIBS) $::env(FLAT_MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+# The top's netlist holds bpe_lane as a bare instance, so the lane's
+# module is read first and every cell must then find a model. A missing
+# model is only a warning, so the result of the link is checked.
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design -no_black_boxes bpe_top]} {
+    error "flat: bpe_top does not link, a module or cell has no model"
+}
+
+set lanes {}
+foreach cell [get_cells * -filter "ref_name == bpe_lane"] {
+    lappend lanes [get_full_name $cell]
+}
+set lanes [lsort $lanes]
+if {![llength $lanes]} {
+    error "flat: bpe_top has no bpe_lane instance"
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# With the tree built, the SDC refers the top's port budgets to the
+# register nearest the mean clock arrival, which here is taken over the
+# lanes' registers too. Only the top's own ports carry such budgets.
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The lane instance that holds a pin or cell, or top
+proc part_of {name} {
+    if {[regexp {^([^/]+)/} $name -> part] && $part in $::lanes} {
+        return $part
+    }
+    return top
+}
+
+set annotation {}
+if {$parasitics eq "extracted"} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach lane $lanes {
+        read_spef -path $lane $::env(FLAT_LANE_SPEF)
+    }
+
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set unannotated [sta::redirect_string_end]
+
+    # The report lists drivers without parasitics, then partly annotated
+    # drivers, each followed by its loads without parasitics. Pins are
+    # counted in the part that holds them, so that a lane SPEF that was not
+    # read shows in its own lane.
+    foreach part [concat top $lanes] {
+        dict set annotation $part {}
+    }
+    set section ""
+    foreach line [split $unannotated \n] {
+        if {[string match "Found * partially *" $line]} {
+            set section partly
+        } elseif {[string match "Found *" $line]} {
+            set section whole
+        } elseif {[regexp {^  (\S+)$} $line -> name]} {
+            dict lappend annotation [part_of $name] $name
+        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            if {$section ne "whole"} continue
+
+            # A driver that reaches no load (an unread SRAM output, a clock
+            # tree dummy load, an ignored body bit) is never extracted.
+            set pin [get_pins -quiet $name]
+            if {$pin ne ""} {
+                set net [get_nets -quiet -of_objects $pin]
+            } else {
+                set net [get_nets -quiet $name]
+            }
+            # An unconnected pin gives the net NULL.
+            if {$net eq "" || $net eq "NULL"} continue
+            set others [expr {[llength [get_pins -quiet -of_objects $net]] \
+                              + [llength [get_ports -quiet -of_objects $net]] - 1}]
+            if {$others > 0} {
+                dict lappend annotation [part_of $name] $name
+            }
+        } elseif {[string trim $line] ne ""} {
+            error "flat: unexpected line in the annotation report: '$line'"
+        }
+    }
+}
+
+# ============================================================================
+# Path groups
+# ============================================================================
+
+# Registers, SRAMs and clock gates are the start and end points. A path
+# crosses a boundary when it starts in one part and ends in the other.
+set sequential [concat [all_registers] \
+                       [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+                       [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
+foreach part [concat top $lanes] {
+    set cells($part) {}
+}
+foreach cell $sequential {
+    lappend cells([part_of [get_full_name $cell]]) $cell
+}
+
+# Full paths with the clock trees expanded and the boundary pins shown
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_fields 0 1 0 1 1 1 0 0
+sta::set_report_path_digits 1
+
+# The worst path of a query over every path group, as slack, startpoint,
+# endpoint and report, or empty. The next query frees its path ends, so
+# they are read at once.
+proc worst_path {delay args} {
+    set worst {}
+    foreach path_end [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    if {$worst eq ""} {
+        return {}
+    }
+    sta::redirect_string_begin
+    sta::report_path_ends [list $worst]
+    set text [sta::redirect_string_end]
+    return [list [get_property $worst slack] \
+                 [get_full_name [get_property $worst startpoint]] \
+                 [get_full_name [get_property $worst endpoint]] \
+                 $text]
+}
+
+set rows {}
+set missing {}
+foreach lane $lanes {
+    set lane_inputs  [get_pins $lane/* -filter "direction == input"]
+    set lane_outputs [get_pins $lane/* -filter "direction == output"]
+    set queries [list \
+        in     [list -from $cells(top)   -through $lane_inputs  -to $cells($lane)] \
+        out    [list -from $cells($lane) -through $lane_outputs -to $cells(top)] \
+        inside [list -from $cells($lane) -to $cells($lane)]]
+    foreach {paths query} $queries {
+        foreach {check delay} {setup max hold min} {
+            set path [worst_path $delay {*}$query]
+            if {$path eq "" && $paths ne "inside"} {
+                lappend missing "$lane $paths $check"
+            }
+            lappend rows [list $lane $paths $check $path]
+        }
+    }
+}
+foreach {check delay} {setup max hold min} {
+    lappend rows [list top inside $check [worst_path $delay -from $cells(top) -to $cells(top)]]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set row_format "%-8s %-8s %-6s %-7s %-6s %9s  %s -> %s"
+set table {}
+lappend table [format $row_format instance corner mode paths check slack_ps startpoint endpoint]
+foreach row $rows {
+    lassign $row part paths check path
+    if {$path eq ""} {
+        lappend table [format $row_format $part $corner $mode $paths $check none - -]
+    } else {
+        lassign $path slack start end
+        lappend table [format $row_format $part $corner $mode $paths $check \
+                           [format %.1f $slack] $start $end]
+    }
+}
+
+set file [open $::env(FLAT_TABLE) w]
+puts $file [join $table \n]
+close $file
+
+set report [open $::env(FLAT_REPORT) w]
+puts $report "Flat timing of bpe_top, corner $corner, mode $mode"
+puts $report ""
+puts $report "lane netlist     $::env(FLAT_LANE_NETLIST)"
+puts $report "top netlist      $::env(FLAT_TOP_NETLIST)"
+puts $report "constraints      $::env(FLAT_SDC)"
+if {$clocks eq "propagated"} {
+    puts $report "clocks           propagated"
+} else {
+    puts $report "clocks           ideal (development run)"
+}
+if {$parasitics eq "extracted"} {
+    puts $report "lane parasitics  $::env(FLAT_LANE_SPEF), read at [join $lanes {, }]"
+    puts $report "top parasitics   $::env(FLAT_TOP_SPEF)"
+} else {
+    puts $report "parasitics       none, pin loads only (development run)"
+}
+puts $report "libraries"
+foreach lib [concat $::env(FLAT_LIBS) $::env(FLAT_MACRO_LIBS)] {
+    puts $report "  $lib"
+}
+puts $report ""
+if {$parasitics eq "extracted"} {
+    puts $report "Loaded pins without parasitics"
+    dict for {part names} $annotation {
+        puts $report [format "  %-8s %d  %s" $part [llength $names] [lrange $names 0 4]]
+    }
+    puts $report ""
+}
+puts $report "Worst slack by part, ps"
+puts $report [join $table \n]
+foreach row $rows {
+    lassign $row part paths check path
+    if {$path eq ""} continue
+    puts $report ""
+    puts $report "==== $part $paths $check"
+    puts $report [lindex $path 3]
+}
+close $report
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+set failures {}
+dict for {part names} $annotation {
+    if {[llength $names]} {
+        lappend failures "$part has [llength $names] loaded pins without parasitics"
+    }
+}
+foreach item $missing {
+    lappend failures "no boundary path for $item"
+}
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "flat: FAIL $corner $mode: $failure"
+    }
+    exit 1
+}
+puts "flat: $corner $mode done, [llength $lanes] lanes, report $::env(FLAT_REPORT)"
