@@ -76,6 +76,7 @@ TOP_LAYOUT_CONFIG = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layout.mk
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
                  $(TOP_FLOW)/tree_pre.tcl $(CURDIR)/flow/common/tree_pre.tcl \
+                 $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl \
                  $(CURDIR)/flow/common/tree_post.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 

@@ -62,6 +62,32 @@ name = "fakeram_256x128"
 name = "fakeram7_2048x39"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# A cell-table word holds four cells of 32 bits, each with 12-bit positions
+# in bits [11:0] and [27:16]. Bits [15:12] and [31:28] of each cell are zero
+# and carry nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["lookup_resp_data[12]", "lookup_resp_data[13]", "lookup_resp_data[14]", "lookup_resp_data[15]",
+          "lookup_resp_data[28]", "lookup_resp_data[29]", "lookup_resp_data[30]", "lookup_resp_data[31]",
+          "lookup_resp_data[44]", "lookup_resp_data[45]", "lookup_resp_data[46]", "lookup_resp_data[47]",
+          "lookup_resp_data[60]", "lookup_resp_data[61]", "lookup_resp_data[62]", "lookup_resp_data[63]",
+          "lookup_resp_data[76]", "lookup_resp_data[77]", "lookup_resp_data[78]", "lookup_resp_data[79]",
+          "lookup_resp_data[92]", "lookup_resp_data[93]", "lookup_resp_data[94]", "lookup_resp_data[95]",
+          "lookup_resp_data[108]", "lookup_resp_data[109]", "lookup_resp_data[110]", "lookup_resp_data[111]",
+          "lookup_resp_data[124]", "lookup_resp_data[125]", "lookup_resp_data[126]", "lookup_resp_data[127]"]
+reason = "bits [15:12] and [31:28] of every cell in a cell-table word are zero by the interface"
+
+# The lane's clock gates take the scan enable as their test enable, and no
+# lane logic depends on test mode. The port stays for a uniform test bus.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no logic that test mode changes"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
