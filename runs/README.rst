@@ -108,6 +108,28 @@ and lanes included, and utilization is taken over the core.
      - 1,506
      - 10,604
      - 52.0%
+   * - lane-route-2
+     - 292d3ac
+     - bpe_lane
+     - Detailed route, from lane-grt-1
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 10,525
+     - 52.0%
+   * - lane-final-1
+     - a52fefc
+     - bpe_lane
+     - Final, GDS and full sign-off (extracted, SS and FF)
+     - -28.5
+     - -161.2
+     - +1.6
+     - 0
+     - 0
+     - 10,525
+     - 52.0%
 
 2. Records
 ==========
@@ -125,3 +147,10 @@ The runs that decided something have a record of their own.
      - The top's scatter queues and the strip crossing
    * - ``lane_route.rst``
      - The lane's clock tree, SRAM clock pins and the stopped detailed route
+   * - ``first_pass.rst``
+     - Both levels to GDS, the full sign-off runs, the top's placement
+       density, scan regrouping and SRAM clocks, and flat timing
+   * - ``flat_timing.rst``
+     - How the flat timing across the hierarchy is run, and its figures
+   * - ``outlines.rst``
+     - The outline of each level at RTL freeze and its derivation

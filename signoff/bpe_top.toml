@@ -6,6 +6,11 @@ include = "signoff/bpe_top.limits.toml"
 design  = "design.json"
 patience = 8
 
+# Views of the final lane. CI's early run, which builds no final lane,
+# points this at the views of the placed lane.
+[vars]
+lane_views = "build/bpe_lane/views/final"
+
 [files]
 synth = "build/bpe_top/results/asap7/bpe_top/base/1_2_yosys.v"
 odb   = "build/bpe_top/results/asap7/bpe_top/base/6_final.odb"
@@ -40,7 +45,7 @@ name = "fakeram7_256x32"
 name = "bpe_lane"
 lef  = "build/bpe_lane/results/asap7/bpe_lane/base/bpe_lane.lef"
 gds  = "build/bpe_lane/results/asap7/bpe_lane/base/6_final.gds"
-lib  = { slow = "build/bpe_lane/views/final/bpe_lane_slow.lib", fast = "build/bpe_lane/views/final/bpe_lane_fast.lib", typical = "build/bpe_lane/views/final/bpe_lane_typical.lib" }
+lib  = { slow = "$lane_views/bpe_lane_slow.lib", fast = "$lane_views/bpe_lane_fast.lib", typical = "$lane_views/bpe_lane_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

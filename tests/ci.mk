@@ -39,7 +39,7 @@ ci-lane-flow:
 ci-early-top:
 	-$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
 	-$(CI_STEP) top-early signoff run signoff/bpe_top.toml --early \
-	  $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early
+	  $(TOP_RESULTS)/1_2_yosys.v -D lane_views=build/bpe_lane/views --out $(CI_OUT)/top-early
 
 # Four-state reset simulation of the RTL
 ci-checks:
