@@ -101,9 +101,17 @@ top-cts: top-place lane-views-final
 	$(STAGE) $(TOP_RESULTS)/4_cts.odb "$(TOP_SETTINGS)" $(TOP_CTS_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) do-cts"
 
+# Global route stops after 10 rounds of overflow removal and leaves the last
+# hot spots to the detailed router: 30 rounds took 38 minutes to clear a
+# few gcells below the lanes. Repair waits for extraction, since on global
+# routes the tree's skew grew from 160 to 330 ps and hold repair there
+# inserted buffers at about 60 a minute.
+TOP_GRT_ARGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+               SKIP_INCREMENTAL_REPAIR=1
+
 top-grt: top-cts
-	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS)" $(TOP_GRT_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) do-grt"
+	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_GRT_ARGS) do-grt"
 
 top-route: top-grt
 	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_ROUTE_INPUTS) -- \

@@ -48,6 +48,37 @@ gds  = "build/bpe_lane/results/asap7/bpe_lane/base/6_final.gds"
 lib  = { slow = "$lane_views/bpe_lane_slow.lib", fast = "$lane_views/bpe_lane_fast.lib", typical = "$lane_views/bpe_lane_typical.lib" }
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Each reset enters its domain through a two-stage synchronizer whose
+# first stage takes the raw reset as data.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each synchronized into its own clock"
+
+# The register reset reaches the core half of the crossing through a
+# second synchronizer, and the request and acknowledge levels of the
+# four-phase handshake cross through one each.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.front_rst_n", "u_reg_port.request_level", "u_reg_port.ack_level"]
+modes  = ["func"]
+reason = "register reset into clk_core, and the handshake levels in both directions"
+
+# The request fields stay held from before the request level rises until
+# after the acknowledge is seen, and the read data from before the
+# acknowledge level rises until the request falls.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.front_write", "u_reg_port.front_word", "u_reg_port.front_wdata",
+          "u_reg_port.read_hold"]
+modes  = ["func"]
+reason = "held by the four-phase handshake and loaded only behind its synchronized level"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
