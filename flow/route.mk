@@ -80,7 +80,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(CURDIR)/flow/common/tree_post.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG)
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) \
+                 $(TOP_FLOW)/grt_pre.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG)
 
@@ -101,21 +102,23 @@ top-cts: top-place lane-views-final
 	$(STAGE) $(TOP_RESULTS)/4_cts.odb "$(TOP_SETTINGS)" $(TOP_CTS_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) do-cts"
 
-# Global route stops after 10 rounds of overflow removal and leaves the last
-# hot spots to the detailed router: 30 rounds took 38 minutes to clear a
-# few gcells below the lanes. Repair waits for extraction, since on global
-# routes the tree's skew grew from 160 to 330 ps and hold repair there
-# inserted buffers at about 60 a minute.
-TOP_GRT_ARGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-               SKIP_INCREMENTAL_REPAIR=1
+# Repair at global route waits for extraction, since on global routes the
+# tree's skew grew from 160 to 330 ps and hold repair there inserted
+# buffers at about 60 a minute. The clock nets lose their double spacing
+# first (grt_pre.tcl). The router's overflow rounds stay at 30, since the
+# flow's later incremental routes fail on any overflow left.
+TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl
 
 top-grt: top-cts
 	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_GRT_ARGS) do-grt"
 
+# The top's detailed route runs alone, so it takes 14 threads.
+TOP_ROUTE_THREADS = 14
+
 top-route: top-grt
-	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_ROUTE_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 top-final: top-route lane-final
 	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS)" $(TOP_FINAL_INPUTS) -- \

@@ -1,10 +1,14 @@
 .. ===========================================================================
-.. outlines.rst : level outlines at RTL freeze and their derivation
+.. outlines.rst : level outlines from the partition utilization
 .. ===========================================================================
 
-=======================
-Outlines at RTL freeze
-=======================
+======================
+Outlines of the levels
+======================
+
+The outlines below are those of the first pass to GDS, from the RTL of
+commit 48b0ef7. They become the frozen outlines when the RTL freeze is
+declared, which waits for the lane's open ``rtl`` item (``first_pass.rst``).
 
 1. Lane
 =======
@@ -14,8 +18,10 @@ The lane's core is sized from its synthesized netlist by
 added to the standard-cell area for scan, the clock tree and repair, and
 an aspect ratio of 1.6. The width is rounded up to the 0.432 um grid of
 the sites and the M3 and M5 tracks, and the height to 2.16 um (eight rows
-and the M4 tracks). A margin of four rows, 1.08 um, surrounds the core. The figures of the frozen RTL's synthesis
-(``2_0_core_size`` log) are below.
+and the M4 tracks). A margin of four rows, 1.08 um, surrounds the core.
+The figures of the synthesis (``2_0_core_size`` log) are below. The routed
+lane's utilization, placed cells and SRAMs over the core with fill left
+out, is 52.03%.
 
 .. list-table::
    :header-rows: 1
