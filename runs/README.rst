@@ -130,6 +130,39 @@ and lanes included, and utilization is taken over the core.
      - 0
      - 10,525
      - 52.0%
+   * - top-place-4
+     - a52fefc
+     - bpe_top
+     - Detailed placement at density 0.30
+     - -2.6
+     - -4.2
+     - n/a
+     - n/a
+     - n/a
+     - 106,697
+     - 58%
+   * - top-cts-2
+     - 900744c
+     - bpe_top
+     - Clock tree, chains regrouped, repair at SS and FF
+     - -37.3
+     - -74.9
+     - +5.7
+     - n/a
+     - n/a
+     - 107,407
+     - 58%
+   * - top-grt-2
+     - 9e92919
+     - bpe_top
+     - Global route, no repair
+     - -263.7
+     - -29,013.7
+     - n/a
+     - 0
+     - n/a
+     - 107,959
+     - 59%
 
 2. Records
 ==========
