@@ -163,6 +163,17 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - 107,959
      - 59%
+   * - top-route-1
+     - 9e92919
+     - bpe_top
+     - Detailed route and final stage, flow's report
+     - -262.3
+     - -31,068
+     - n/a
+     - 0
+     - 0
+     - 107,959
+     - 59%
 
 2. Records
 ==========

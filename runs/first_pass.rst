@@ -137,13 +137,22 @@ example ``u_reg_port.read_hold[21]`` and ``u_regs.scratch[19]``). In a
 trial on the same tree, ordering the groups of a chain by distance
 shortened the scan wires by only 8% (108.6 mm to 100.1 mm in all, the
 longest 205 um to 199 um) and added hold misses, so a design repair after
-the regrouping is the fix. The detailed route at 14 threads DRTSTATE
+the regrouping is the fix. The detailed route at 14 threads converged. Its iterations left 21,757,
+3,479, 2,277, 110, 3 and 0 violations, in 69 minutes at a peak of
+25.8 GB. The flow's final report, with one SPEF for both corners, gives
+setup at -262.3 ps (TNS -31.1 ns), which is the global route's figure
+with no repair between. Its own drop analysis, on the flow's default
+activity and fed over all M9 straps, gives 1.87% on VDD and 2.15% on VSS.
+Sign-off's IR check feeds the grid at the bump points of
+``signoff/bpe_top.toml`` and has not run yet.
 
 3. Sign-off of the top and flat timing
 ======================================
 
-Neither the top's full ``signoff run`` nor the flat timing has been run,
-since both need the top's final database. ``make flat-timing`` has run
+The top's final database and GDS were written at the end of this pass
+(``bpe_top_routed.png``),
+and neither the top's full ``signoff run`` nor the flat timing of its
+final netlists has been run yet. ``make flat-timing`` has run
 only in development form, on netlists without a clock tree at the top
 (``flat_timing.rst``). The scan flush of the top's database after the
 tree, with its regrouped chains, and of the final lane passed: all 109

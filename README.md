@@ -10,7 +10,7 @@ at 1.125 GHz (SS, 0.63 V, 100 C) as four instances of one lane partition
 group width `GROUP_SIZE` is 4, the accepted width nearest the lane's
 planned size.
 
-![Top level after placement: four lanes in a row above the shared strip](runs/bpe_top_placement.png)
+![Top level after routing: four lanes in a row above the shared strip](runs/bpe_top_routed.png)
 
 ![Lane after routing](runs/bpe_lane_routed.png)
 
@@ -18,9 +18,10 @@ planned size.
 
 Not signed off. The lane has been routed, streamed to GDS and run through
 the full `signoff` at both modes and all corners (commit a52fefc). The top
-has been placed, given its clock tree and routed globally with no overflow
-(commit 9e92919); its detailed route, GDS, full `signoff` run and the flat
-timing are still to come. Figures name their run in `runs/README.rst`.
+has been routed with no violations and streamed to GDS (flow
+of commit 9e92919, setup -262.3 ps in the flow's report, with no repair
+after the tree); its full `signoff` run and the flat timing of the final
+netlists are still to come. Figures name their run in `runs/README.rst`.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -39,9 +40,10 @@ Open, each row in `signoff/pending` with its figure:
   over the slew limit; 19 scan outputs without a port buffer; IR drop
   1.078% against the lane's share of 1.0%; two cycle-0 differences in the
   `rtl` check's random runs, not yet traced.
-- Top: detailed route, GDS, the full `signoff` run (one broad row) and
-  flat timing. The top's tree spreads its own registers over about
-  150 ps, which on global routes left setup at -263.7 ps before repair.
+- Top: the full `signoff` run (one broad row) and the flat timing. The
+  top's tree spreads its own registers over about 150 ps, which on
+  global routes left setup at -263.7 ps, and -262.3 ps after routing,
+  with no repair between.
   Scan chains regrouped by clock leaf after the tree left a few long
   scan wires that need a design repair (`runs/first_pass.rst`).
 - The RTL freeze is not declared. The lane's `rtl` difference and the
@@ -56,7 +58,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps (extracted); top -263.7 ps at global route, not repaired | `signoff run`, flow report |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps (extracted, signoff); top setup -262.3 ps after routing, not repaired (flow report) | `signoff run`, flow report |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
