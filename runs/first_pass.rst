@@ -150,9 +150,34 @@ Sign-off's IR check feeds the grid at the bump points of
 ======================================
 
 The top's final database and GDS were written at the end of this pass
-(``bpe_top_routed.png``),
-and neither the top's full ``signoff run`` nor the flat timing of its
-final netlists has been run yet. ``make flat-timing`` has run
+(``bpe_top_routed.png``). Its full ``signoff run`` and the flat timing of
+its final netlists have not been run yet. A partial run of the layout and
+timing groups (``--only placement,macros,grid,routing,parasitics,corners,
+slack,clocks,electrical,sdc,constrained,exceptions``, commit 2a4338f)
+passed placement, grid, macros, parasitics and corners, and gave the
+misses below, each now a row of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - setup/func/SS
+     - -262.3 ps, 439 endpoints, TNS -31.1 ns
+     - Tree skew, no repair after the tree
+   * - setup/func/TT
+     - -35.9 ps, 1 endpoint
+     - As above
+   * - hold, every mode and corner
+     - -85.9 ps at SS, -104.7 ps at FF (1,946 endpoints)
+     - Tree skew on routed parasitics, no repair after global route
+   * - slew and capacitance
+     - 722 pins at SS (worst 0.823 ns), 4 capacitance pins
+     - No design repair after the tree and the scan regrouping
+
+Its checks of clocks, constraints and routing had not finished when this
+record was written. ``make flat-timing`` has run
 only in development form, on netlists without a clock tree at the top
 (``flat_timing.rst``). The scan flush of the top's database after the
 tree, with its regrouped chains, and of the final lane passed: all 109

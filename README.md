@@ -40,10 +40,10 @@ Open, each row in `signoff/pending` with its figure:
   over the slew limit; 19 scan outputs without a port buffer; IR drop
   1.078% against the lane's share of 1.0%; two cycle-0 differences in the
   `rtl` check's random runs, not yet traced.
-- Top: the full `signoff` run (one broad row) and the flat timing. The
-  top's tree spreads its own registers over about 150 ps, which on
-  global routes left setup at -263.7 ps, and -262.3 ps after routing,
-  with no repair between.
+- Top: the full `signoff` run and the flat timing. A partial run of the
+  layout and timing groups gives setup -262.3 ps at SS, hold -104.7 ps
+  at FF and 722 slew pins. The top's tree spreads its own registers over
+  about 150 ps, and no repair ran after the tree.
   Scan chains regrouped by clock leaf after the tree left a few long
   scan wires that need a design repair (`runs/first_pass.rst`).
 - The RTL freeze is not declared. The lane's `rtl` difference and the
