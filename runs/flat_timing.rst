@@ -95,20 +95,47 @@ Box store SRAM view left out          ``bpe_top does not link``                 
 
 The table below is for the final netlists with their extracted parasitics
 and the built clock trees. It gives the worst slack in ps over the four
-instances. ``make flat-timing`` has not run on them yet, because neither
-level has a final database.
+instances. Only the slow corner in functional mode has run (commit
+8bc0622, on the final lane and the routed top, whose repair after the
+tree was skipped). The other sessions were stopped with the pass.
 
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 Corner  Mode  In      In      Out     Out     Lane inside  Lane inside  Top inside  Top inside
               setup   hold    setup   hold    setup        hold         setup       hold
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
-slow    func  not run not run not run not run not run      not run      not run     not run
+slow    func  -245.2  +99.3   -138.6  -121.9  -63.1        +14.4        -263.0      -85.9
 slow    shift not run not run not run not run not run      not run      not run     not run
 fast    func  not run not run not run not run not run      not run      not run     not run
 fast    shift not run not run not run not run not run      not run      not run     not run
 typical func  not run not run not run not run not run      not run      not run     not run
 typical shift not run not run not run not run not run      not run      not run     not run
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
+
+Each instance's worst boundary paths at the slow corner in functional
+mode (``build/flat/slow_func.table``) are below. The lanes' port
+registers and the top's slice registers lie far from one arrival, since
+the top's tree spreads its own registers over about 150 ps. Hold out of
+the lanes fails by up to 122 ps at this corner.
+
+::
+
+    instance paths check  slack_ps  startpoint -> endpoint
+    u_lane0  in    setup    -116.4  u_xbar.u_slice0.ctrl_q[2] -> u_lane0/ctrl_q_reg[2]
+    u_lane0  in    hold      144.5  u_xbar.u_slice0.serve_req_addr[5] -> u_lane0/serve_req_addr_reg[5]
+    u_lane0  out   setup    -138.6  u_lane0/u_query.fetch_req_valid -> u_xbar.u_slice0.u_fetch_queue.request[0]
+    u_lane0  out   hold     -121.9  u_lane0/u_query.lookup_req_tag[1] -> u_xbar.u_slice0.u_lookup_queue.storage[0].data[1]
+    u_lane1  in    setup     -24.8  u_xbar.u_slice0.ctrl_q[2] -> u_lane1/ctrl_q_reg[2]
+    u_lane1  in    hold      115.8  u_xbar.u_slice1.box_in_data[43] -> u_lane1/box_in_data_reg[43]
+    u_lane1  out   setup      21.5  u_lane1/u_query.fetch_req_valid -> u_xbar.u_slice1.u_fetch_queue.request[3]
+    u_lane1  out   hold      -95.5  u_lane1/u_sort.scan_data[20] -> u_xbar.u_slice1.rdata[20]
+    u_lane2  in    setup     -97.0  u_xbar.u_slice3.ctrl_base[0] -> u_lane2/ctrl_base_reg[1]
+    u_lane2  in    hold      152.5  u_xbar.u_slice2.box_in_data[63] -> u_lane2/box_in_data_reg[63]
+    u_lane2  out   setup     170.0  u_lane2/u_sort.sort_out_valid -> u_xbar.u_slice2.u_scatter_queue.request[5]
+    u_lane2  out   hold      -96.6  u_lane2/u_boxes.serve_resp_tag[1] -> u_xbar.u_slice2.response_tag[1]
+    u_lane3  in    setup    -245.2  u_xbar.u_slice3.ctrl_base[0] -> u_lane3/ctrl_base_reg[0]
+    u_lane3  in    hold       99.3  u_xbar.u_slice3.box_in_data[71] -> u_lane3/box_in_data_reg[71]
+    u_lane3  out   setup     224.8  u_lane3/u_sort.sort_out_lane[1] -> u_xbar.u_slice3.u_scatter_queue.request[2]
+    u_lane3  out   hold      -45.2  u_lane3/u_sort.sort_out_addr[6] -> u_xbar.u_slice3.u_scatter_queue.storage[4].data[28]
 
 3.2 Development runs
 --------------------

@@ -40,7 +40,8 @@ Open, each row in `signoff/pending` with its figure:
   over the slew limit; 19 scan outputs without a port buffer; IR drop
   1.078% against the lane's share of 1.0%; two cycle-0 differences in the
   `rtl` check's random runs, not yet traced.
-- Top: the full `signoff` run and the flat timing. A partial run of the
+- Top: the full `signoff` run and the flat timing beyond the slow corner
+  in func mode (boundary setup -245.2 ps, hold -121.9 ps). A partial run of the
   layout and timing groups gives setup -262.3 ps at SS, hold -104.7 ps
   at FF and 722 slew pins. The top's tree spreads its own registers over
   about 150 ps, and no repair ran after the tree.
