@@ -2,7 +2,7 @@
 # route.mk : clock tree, routing, fill and GDS of lane and top
 # ============================================================================
 
-.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff lane-views-final lane-images-final \
+.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
         top-cts top-grt top-route top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
@@ -57,6 +57,16 @@ lane-views-final: lane-final
 	  $(LANE_RESULTS)/6_final.spef $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl -- \
 	  bash -c "$(call lane_views,$(LANE_RESULTS)/6_final.odb,$(LANE_WORK)/views/final,VIEW_SPEF=$(LANE_RESULTS)/6_final.spef)"
 
+# Views of the routed lane from its route stage, from which the top's tree
+# is built.
+lane-views-route: lane-route
+	$(STAGE) $(LANE_WORK)/views/route/bpe_lane_slow.lib "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_route.odb \
+	  $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl $(CURDIR)/flow/common/extract.tcl -- \
+	  bash -c "mkdir -p $(LANE_WORK)/views/route \
+	           && $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_route \
+	                EXTRACT_DB=$(LANE_RESULTS)/5_route.odb EXTRACT_SPEF=$(LANE_WORK)/views/route/bpe_lane.spef \
+	           && $(call lane_views,$(LANE_RESULTS)/5_route.odb,$(LANE_WORK)/views/route,VIEW_SPEF=$(LANE_WORK)/views/route/bpe_lane.spef)"
+
 lane-images-final: lane-final
 	IMAGE_DB=$(LANE_RESULTS)/6_final.odb IMAGE_DIR=$(CURDIR)/runs IMAGE_VIEWS=routed \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(CURDIR)/flow/common/images.tcl
@@ -71,14 +81,19 @@ lane-signoff: lane-final lane-views-final
 TOP_LAYOUT_ORFS = cd $(TOP_WORK) && $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/layout.mk \
                   WORK_HOME=$(TOP_WORK) LANE_BUILD=$(LANE_WORK)
 
+# The tree and the routes see the views of the routed lane, written from
+# its route stage, so that a change after routing, such as a repair
+# round, leaves them standing. The final report sees the final views.
+TOP_ROUTE_VIEWS = LANE_VIEWS=$(LANE_WORK)/views/route
+
 TOP_LAYOUT_CONFIG = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layout.mk
 
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
                  $(TOP_FLOW)/tree_pre.tcl $(CURDIR)/flow/common/tree_pre.tcl \
-                 $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl \
+                 $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl $(CURDIR)/flow/common/balance.tcl \
                  $(CURDIR)/flow/common/tree_post.tcl \
-                 $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
+                 $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
 
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) \
                  $(TOP_FLOW)/grt_pre.tcl
@@ -98,9 +113,9 @@ top-bumps: top-floorplan
 	  signoff/bpe_top.toml > $(TOP_WORK)/bpe_top.toml
 	mv $(TOP_WORK)/bpe_top.toml signoff/bpe_top.toml
 
-top-cts: top-place lane-views-final
+top-cts: top-place lane-views-route
 	$(STAGE) $(TOP_RESULTS)/4_cts.odb "$(TOP_SETTINGS)" $(TOP_CTS_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) do-cts"
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) do-cts"
 
 # Repair at global route waits for extraction, since on global routes the
 # tree's skew grew from 160 to 330 ps and hold repair there inserted
@@ -111,14 +126,15 @@ TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pr
 
 top-grt: top-cts
 	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_GRT_ARGS) do-grt"
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) do-grt"
 
 # The top's detailed route runs alone, so it takes 14 threads.
 TOP_ROUTE_THREADS = 14
 
 top-route: top-grt
 	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) \
+	             do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 top-final: top-route lane-final
 	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS)" $(TOP_FINAL_INPUTS) -- \

@@ -40,22 +40,45 @@ proc next_flop {net} {
 }
 
 # Pin that takes the chain's last net towards a scan output: the input of
-# the first buffer on its way, or the port itself
+# the first buffer on its way, or the port itself. The walk stops at a net
+# that also feeds logic, since that logic stays with the flop that drives
+# it now.
 proc output_entry {block port} {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set entry [list bterm $bterm]
     while {1} {
         set driver "NULL"
+        set loads 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-        if {$driver eq "NULL" || ![is_buffer $driver]} {
+        incr loads [llength [$net getBTerms]]
+        if {$driver eq "NULL" || ![is_buffer $driver] || $loads > 1} {
             return [list $entry $net]
         }
         set entry [list iterm [$driver findITerm A]]
         set net [[$driver findITerm A] getNet]
     }
+}
+
+# Whether a net reaches another through buffers alone
+proc buffer_reaches {from to} {
+    if {$from eq $to} {
+        return 1
+    }
+    foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && [buffer_reaches [[$inst findITerm Y] getNet] $to]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set regrouped 0
@@ -88,7 +111,7 @@ foreach {clock first_port count} $::env(SCAN_CHAINS) {
                 error "restitch: chain $index runs past 400 flops"
             }
         }
-        if {$net ne $end_net} {
+        if {![buffer_reaches $net $end_net]} {
             error "restitch: chain $index ends on [$net getName], not on scan_out\[$index\]"
         }
 
@@ -117,8 +140,17 @@ foreach {clock first_port count} $::env(SCAN_CHAINS) {
             }
         }
         lassign $entry kind pin
-        $pin disconnect
-        $pin connect $net
+        if {$net ne $end_net} {
+            $pin disconnect
+            $pin connect $net
+
+            # A net left with a port's name would join that port again in
+            # a Verilog netlist.
+            if {$kind eq "bterm"} {
+                $end_net rename "scan_tail_$index"
+            }
+            lappend ::restitch_left [$end_net getName]
+        }
         puts "restitch: chain $index, $length flops in [llength $order] leaf groups"
         incr regrouped $length
     }

@@ -4,6 +4,18 @@
 
 source $::env(TOP_FLOW_DIR)/restitch.tcl
 
+# Regrouped chains leave some scan nets long, above the slew limit.
+estimate_parasitics -placement
+repair_design_helper
+
+# Clock gates, lanes and free leaves arrived up to 200 ps apart after
+# routing. Each that comes before the 75th percentile of the register
+# arrivals gets a chain of buffers ahead of it.
+source $::env(COMMON_FLOW_DIR)/balance.tcl
+set chained [balance_clock [ord::get_db_block] $::env(SLOW_LIB_FILES) 75 25.0 clkbuf_balance]
+puts "tree_post: $chained clock balance buffers"
+estimate_parasitics -placement
+
 # The lanes and clock gates share a branch that runs about 450 ps ahead of
 # the registers, since the lanes' own trees make up the rest. Its leaf
 # buffers drive no register and are renamed, so that the SRAMs are hung on

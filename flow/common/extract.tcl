@@ -1,0 +1,11 @@
+# ============================================================================
+# extract.tcl : parasitics of a routed database
+# ============================================================================
+
+# Run through ORFS 'make run'. EXTRACT_DB names the database and
+# EXTRACT_SPEF the file to write.
+
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
