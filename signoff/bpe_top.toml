@@ -6,10 +6,11 @@ include = "signoff/bpe_top.limits.toml"
 design  = "design.json"
 patience = 8
 
-# Views of the final lane. CI's early run, which builds no final lane,
-# points this at the views of the placed lane.
+# Results and views of the final lane. CI's early run, which builds no
+# final lane, points lane_views at the views of the placed lane.
 [vars]
-lane_views = "build/bpe_lane/views/final"
+lane_results = "build/bpe_lane/results/asap7/bpe_lane/base"
+lane_views   = "build/bpe_lane/views/final"
 
 [files]
 synth = "build/bpe_top/results/asap7/bpe_top/base/1_2_yosys.v"
@@ -43,8 +44,8 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "bpe_lane"
-lef  = "build/bpe_lane/results/asap7/bpe_lane/base/bpe_lane.lef"
-gds  = "build/bpe_lane/results/asap7/bpe_lane/base/6_final.gds"
+lef  = "$lane_results/bpe_lane.lef"
+gds  = "$lane_results/6_final.gds"
 lib  = { slow = "$lane_views/bpe_lane_slow.lib", fast = "$lane_views/bpe_lane_fast.lib", typical = "$lane_views/bpe_lane_typical.lib" }
 
 # ----------------------------------------------------------------------------
@@ -59,14 +60,21 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each synchronized into its own clock"
 
-# The register reset reaches the core half of the crossing through a
-# second synchronizer, and the request and acknowledge levels of the
-# four-phase handshake cross through one each.
+# The register reset, already synchronized into clk_reg, reaches the core
+# half of the register port through a second synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["u_reg_port.u_front_reset_sync.data_out"]
+modes  = ["func"]
+reason = "register reset into clk_core through a two-stage synchronizer"
+
+# The request and acknowledge levels of the four-phase handshake cross
+# through one synchronizer each.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.front_rst_n", "u_reg_port.request_level", "u_reg_port.ack_level"]
+from   = ["u_reg_port.request_level", "u_reg_port.ack_level"]
 modes  = ["func"]
-reason = "register reset into clk_core, and the handshake levels in both directions"
+reason = "handshake levels in both directions"
 
 # The request fields stay held from before the request level rises until
 # after the acknowledge is seen, and the read data from before the
@@ -77,6 +85,37 @@ from   = ["u_reg_port.front_write", "u_reg_port.front_word", "u_reg_port.front_w
           "u_reg_port.read_hold"]
 modes  = ["func"]
 reason = "held by the four-phase handshake and loaded only behind its synchronized level"
+
+# The lanes' scan inputs come straight from the top's ports. In functional
+# mode the scan enable is low, so no lane flop takes them.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs, read by the lanes only while the scan enable is high"
+
+# ----------------------------------------------------------------------------
+# Ports without logic
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["body_data[117]", "body_data[118]", "body_data[119]", "body_data[120]",
+          "body_data[121]", "body_data[122]", "body_data[123]", "body_data[124]",
+          "body_data[125]", "body_data[126]", "body_data[127]"]
+reason = "bits [127:117] of a body word are ignored by the body stream's format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes whole words, and its byte address ignores bits [1:0]"
+
+[[allow]]
+what   = "constant_output"
+names  = ["pair_data[54]", "pair_data[55]", "pair_data[56]", "pair_data[57]", "pair_data[58]",
+          "pair_data[59]", "pair_data[60]", "pair_data[61]", "pair_data[62]"]
+reason = "bits [62:54] are zero in both the pair beat and the summary beat"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -93,7 +132,7 @@ reason = "scan chains are stitched after global placement"
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Feed points from 'make top-bumps' (flow/bpe_top/bumps.tcl), which writes
 # the lines between the markers
