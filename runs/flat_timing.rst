@@ -94,48 +94,57 @@ Box store SRAM view left out          ``bpe_top does not link``                 
 ------------------
 
 The table below is for the final netlists with their extracted parasitics
-and the built clock trees. It gives the worst slack in ps over the four
-instances. Only the slow corner in functional mode has run (commit
-8bc0622, on the final lane and the routed top, whose repair after the
-tree was skipped). The other sessions were stopped with the pass.
+and the built clock trees: the lane of commit a52fefc and the top rebuilt
+from its clock tree with the flow of commit dd9949c, with no repair after
+routing at either level. It gives the worst slack in ps over the four
+instances, from ``make flat-timing`` (every session passed its checks).
+In shift mode the functional paths have the 10 ns shift clock, so only
+the hold columns and the scan paths inside the top count there.
 
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 Corner  Mode  In      In      Out     Out     Lane inside  Lane inside  Top inside  Top inside
               setup   hold    setup   hold    setup        hold         setup       hold
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
-slow    func  -245.2  +99.3   -138.6  -121.9  -63.1        +14.4        -263.0      -85.9
-slow    shift not run not run not run not run not run      not run      not run     not run
-fast    func  not run not run not run not run not run      not run      not run     not run
-fast    shift not run not run not run not run not run      not run      not run     not run
-typical func  not run not run not run not run not run      not run      not run     not run
-typical shift not run not run not run not run not run      not run      not run     not run
+slow    func  -117.4  +91.5   -140.9  -128.5  -42.3        +14.4        -241.3      -103.7
+slow    shift +8993.8 +111.8  +9365.3 -50.7   +9125.4      +30.3        +623.8      -11.6
+fast    func  +228.1  -16.5   +261.8  -120.5  +336.2       +1.6         +150.4      -167.6
+fast    shift +9339.2 +23.0   +9626.1 -57.6   +9495.5      +8.2         +759.2      -68.6
+typical func  +103.9  +23.8   +112.6  -120.4  +236.6       +6.9         +17.4       -141.3
+typical shift +9215.0 +56.2   +9539.5 -55.5   +9380.8      +17.9        +711.9      -46.9
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 
-Each instance's worst boundary paths at the slow corner in functional
-mode (``build/flat/slow_func.table``) are below. The lanes' port
-registers and the top's slice registers lie far from one arrival, since
-the top's tree spreads its own registers over about 150 ps. Hold out of
-the lanes fails by up to 122 ps at this corner.
+The top's own slacks equal its sign-off figures (setup -241.3 ps at SS,
+hold -167.6 ps at FF). The lanes' inside setup of -42.3 ps (``u_lane1``)
+is worse than the lane's own sign-off (-28.5 ps), most likely because the
+lane's clock pin sees the top's tree there instead of an ideal source;
+this was not broken down. Hold out of the lanes fails by up to 128.5 ps
+at SS and 120.5 ps at FF. Each instance's worst boundary paths at the
+slow corner in functional mode (``build/flat/slow_func.table``) are
+below.
 
 ::
 
     instance paths check  slack_ps  startpoint -> endpoint
-    u_lane0  in    setup    -116.4  u_xbar.u_slice0.ctrl_q[2] -> u_lane0/ctrl_q_reg[2]
-    u_lane0  in    hold      144.5  u_xbar.u_slice0.serve_req_addr[5] -> u_lane0/serve_req_addr_reg[5]
-    u_lane0  out   setup    -138.6  u_lane0/u_query.fetch_req_valid -> u_xbar.u_slice0.u_fetch_queue.request[0]
-    u_lane0  out   hold     -121.9  u_lane0/u_query.lookup_req_tag[1] -> u_xbar.u_slice0.u_lookup_queue.storage[0].data[1]
-    u_lane1  in    setup     -24.8  u_xbar.u_slice0.ctrl_q[2] -> u_lane1/ctrl_q_reg[2]
-    u_lane1  in    hold      115.8  u_xbar.u_slice1.box_in_data[43] -> u_lane1/box_in_data_reg[43]
-    u_lane1  out   setup      21.5  u_lane1/u_query.fetch_req_valid -> u_xbar.u_slice1.u_fetch_queue.request[3]
-    u_lane1  out   hold      -95.5  u_lane1/u_sort.scan_data[20] -> u_xbar.u_slice1.rdata[20]
-    u_lane2  in    setup     -97.0  u_xbar.u_slice3.ctrl_base[0] -> u_lane2/ctrl_base_reg[1]
-    u_lane2  in    hold      152.5  u_xbar.u_slice2.box_in_data[63] -> u_lane2/box_in_data_reg[63]
-    u_lane2  out   setup     170.0  u_lane2/u_sort.sort_out_valid -> u_xbar.u_slice2.u_scatter_queue.request[5]
-    u_lane2  out   hold      -96.6  u_lane2/u_boxes.serve_resp_tag[1] -> u_xbar.u_slice2.response_tag[1]
-    u_lane3  in    setup    -245.2  u_xbar.u_slice3.ctrl_base[0] -> u_lane3/ctrl_base_reg[0]
-    u_lane3  in    hold       99.3  u_xbar.u_slice3.box_in_data[71] -> u_lane3/box_in_data_reg[71]
-    u_lane3  out   setup     224.8  u_lane3/u_sort.sort_out_lane[1] -> u_xbar.u_slice3.u_scatter_queue.request[2]
-    u_lane3  out   hold      -45.2  u_lane3/u_sort.sort_out_addr[6] -> u_xbar.u_slice3.u_scatter_queue.storage[4].data[28]
+    u_lane0  in    setup     -45.4  u_xbar.u_slice0.ctrl_q[6] -> u_lane0/ctrl_q_reg[6]
+    u_lane0  in    hold      111.8  u_xbar.u_slice0.serve_req_addr[3] -> u_lane0/serve_req_addr_reg[3]
+    u_lane0  out   setup    -140.9  u_lane0/u_query.fetch_req_valid -> u_xbar.u_slice0.u_fetch_queue.storage[0].u_gate.u_gate
+    u_lane0  out   hold     -128.5  u_lane0/u_query.lookup_req_tag[1] -> u_xbar.u_slice0.u_lookup_queue.storage[0].data[1]
+    u_lane1  in    setup      43.3  u_xbar.u_slice0.ctrl_q[6] -> u_lane1/ctrl_q_reg[6]
+    u_lane1  in    hold       91.5  u_xbar.u_slice1.sort_in_wr1_addr[1] -> u_lane1/sort_in_wr1_addr_reg[1]
+    u_lane1  out   setup     -70.4  u_lane1/u_query.fetch_req_valid -> u_xbar.u_slice1.u_fetch_queue.request[2]
+    u_lane1  out   hold      -62.0  u_lane1/u_query.lookup_req_tag[1] -> u_xbar.u_slice1.u_lookup_queue.storage[4].data[1]
+    u_lane2  in    setup      -2.1  u_xbar.u_slice3.ctrl_base[0] -> u_lane2/ctrl_base_reg[1]
+    u_lane2  in    hold      104.5  u_xbar.u_slice2.box_in_data[63] -> u_lane2/box_in_data_reg[63]
+    u_lane2  out   setup     117.0  u_lane2/u_sort.sort_out_lane[1] -> u_xbar.u_slice2.u_scatter_queue.request[2]
+    u_lane2  out   hold      -81.9  u_lane2/u_boxes.serve_resp_tag[1] -> u_xbar.u_slice2.response_tag[1]
+    u_lane3  in    setup    -117.4  u_xbar.u_slice3.ctrl_base[0] -> u_lane3/ctrl_base_reg[0]
+    u_lane3  in    hold      104.5  u_xbar.u_slice3.box_in_data[71] -> u_lane3/box_in_data_reg[71]
+    u_lane3  out   setup     151.8  u_lane3/u_sort.sort_out_lane[1] -> u_xbar.u_slice3.u_scatter_queue.request[2]
+    u_lane3  out   hold      -47.3  u_lane3/u_boxes.serve_resp_data[52] -> u_xbar.u_slice3.response_data[52]
+
+The paths into ``u_lane2`` and ``u_lane3`` start at slice 3's
+``ctrl_base`` flops, one of which synthesis shares between lanes
+(``second_pass.rst``, section 4).
 
 3.2 Development runs
 --------------------

@@ -7,8 +7,8 @@ Outlines of the levels
 ======================
 
 The outlines below are those of the first pass to GDS, from the RTL of
-commit 48b0ef7. They become the frozen outlines when the RTL freeze is
-declared, which waits for the lane's open ``rtl`` item (``first_pass.rst``).
+commit 48b0ef7, at which the RTL is frozen. They are the frozen outlines
+of both levels.
 
 1. Lane
 =======
