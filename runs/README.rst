@@ -175,6 +175,40 @@ and lanes included, and utilization is taken over the core.
      - 107,959
      - 59%
 
+   * - top-cts-7
+     - dd9949c
+     - bpe_top
+     - Clock tree, re-stitch mended, clock balance, repair
+     - -1.2
+     - -1.2
+     - +6.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-5
+     - dd9949c
+     - bpe_top
+     - Global route, no repair
+     - -319.1
+     - -40,700
+     - -194.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - top-route-2
+     - dd9949c
+     - bpe_top
+     - Detailed route and final stage, flow's report
+     - -241.3
+     - -32,636
+     - -166.2
+     - 0
+     - 1
+     - 107,904
+     - 58%
+
 2. Records
 ==========
 
@@ -198,3 +232,7 @@ The runs that decided something have a record of their own.
      - How the flat timing across the hierarchy is run, and its figures
    * - ``outlines.rst``
      - The outline of each level at RTL freeze and its derivation
+   * - ``second_pass.rst``
+     - The top's first full sign-off, the scan re-stitch fault, the
+       rebuild with the clock balance, registers merged across slices,
+       the repair round after routing, and the rebuilt top's sign-off

@@ -16,40 +16,61 @@ planned size.
 
 ## Status
 
-Not signed off. The lane has been routed, streamed to GDS and run through
-the full `signoff` at both modes and all corners (commit a52fefc). The top
-has been routed with no violations and streamed to GDS (flow
-of commit 9e92919, setup -262.3 ps in the flow's report, with no repair
-after the tree); its full `signoff` run and the flat timing of the final
-netlists are still to come. Figures name their run in `runs/README.rst`.
+Not signed off. Both levels are routed and streamed to GDS, and the full
+`signoff` has run at both, in both modes and at all corners. The lane
+(commit a52fefc) gives SIGNOFF OPEN with 22 checks passed. The top,
+rebuilt from its clock tree after its first full run found a flow fault
+in the scan re-stitch (commit dd9949c, configuration of commit 51796d9),
+gives SIGNOFF FAIL: 22 checks pass, among them bench, gatesim, equiv,
+lvs, drc, crossings, structure and power, and slack, clocks, electrical,
+ir, routing and rtl miss. Its levels item failed because the lane's GDS
+had been written again after the lane's run; the lane's full run was
+repeated on it (SIGNOFF OPEN, 22 passed, the same figures), and the
+top's levels item now reads open. The flat timing of the four lanes has
+run at every corner and mode. The RTL is frozen at commit 48b0ef7.
+Figures name their run in `runs/README.rst`, and `runs/second_pass.rst`
+records this pass.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
 SRAMs; the independent testbench, whose twelve runs pass at both levels
 with coverage and mutants; constraints by mode; scan insertion with every
-chain flushed by simulation; the four-state reset simulation; the lane to
-GDS, whose full sign-off passes 22 checks (bench, gatesim, equiv, lvs,
-drc, routing, power, crossings among them); the project's own target
-checks and the flat timing script, each seen to fail on a bad input;
-`make signoff`; CI with coverage.
+chain flushed by simulation on the final databases of both levels; the
+four-state reset simulation; both levels to GDS with full sign-off runs;
+the top's functional checks on its final netlist (gatesim, equiv, lvs);
+the project's own target checks and the flat timing script, each seen to
+fail on a bad input; `make signoff`; CI with coverage; the RTL freeze.
 
-Open, each row in `signoff/pending` with its figure:
+Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
+- Top timing: setup -241.3 ps at SS, hold -167.6 ps at FF, one clock
+  pin under its minimum pulse width, and 87 clock pins over the slew
+  limit at TT only. After routing the clock gates, lane clock pins and
+  free leaves lie up to 200 ps apart, although the tree stage, which
+  balanced them on estimated parasitics, read -1.2 ps and +6.5 ps. The
+  balance and the repair must move after extraction, into a repair round
+  on the routed database, which needs a full detailed route since the
+  router re-routes every net (`runs/second_pass.rst`, section 5).
+- Top: 722 slew pins at SS and 31 ports without a buffer, for want of
+  that round; IR drop 2.29% on VDD against the top's share of 2%, and
+  3.37% summed over the levels against 3%; one net with 0.15 um of M6
+  in the first reserved band, where it shorts a lane obstruction, the
+  one violation the detailed route left.
+- Top tree: the lanes' port registers and the slices' registers do not
+  meet within 30 ps (the flat timing's boundary misses below).
+- Top `rtl`: synthesis merges equal registers across the crossbar
+  slices, so that one slice-0 flop drives the inputs of lanes 1 to 3.
+  A synthesis hook that keeps them apart is the planned fix, and it
+  reruns the top from synthesis.
 - Lane: setup -28.5 ps on 22 input paths and port-register skew of 51 ps
   against 44.4 ps, both from one late branch of the tree; 12 to 17 pins
   over the slew limit; 19 scan outputs without a port buffer; IR drop
-  1.078% against the lane's share of 1.0%; two cycle-0 differences in the
-  `rtl` check's random runs, not yet traced.
-- Top: the full `signoff` run and the flat timing beyond the slow corner
-  in func mode (boundary setup -245.2 ps, hold -121.9 ps). A partial run of the
-  layout and timing groups gives setup -262.3 ps at SS, hold -104.7 ps
-  at FF and 722 slew pins. The top's tree spreads its own registers over
-  about 150 ps, and no repair ran after the tree.
-  Scan chains regrouped by clock leaf after the tree left a few long
-  scan wires that need a design repair (`runs/first_pass.rst`).
-- The RTL freeze is not declared. The lane's `rtl` difference and the
-  missing scan-output buffers may call for RTL or scan-stitch changes,
-  which rebuild both levels.
+  1.078% against the lane's share of 1.0%. Its `rtl` random runs differ
+  in cycle 0 only, from a register that synthesis merges from three
+  words (traced, not a functional fault).
+- Flat timing: boundary setup down to -140.9 ps (out of `u_lane0` at SS)
+  and hold down to -128.5 ps (out of `u_lane0` at SS), with no repair
+  after routing at either level (`runs/flat_timing.rst`).
 
 ## Targets and results
 
@@ -59,7 +80,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps (extracted, signoff); top setup -262.3 ps after routing, not repaired (flow report) | `signoff run`, flow report |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps; top setup -241.3 ps at SS, hold -167.6 ps at FF, with no repair after routing (extracted) | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
@@ -67,13 +88,14 @@ is an estimate.
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
 | Partition utilization | 52% | 52.03% (routed lane) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 8.42% overall, lane 9.58%, top 4.14% (top at global route) | `make targets` |
-| Static IR drop | within 3% per rail | lane 1.078% (VDD) against its share of 1.0%; top not run | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top 28 of at most 346 and one of 84; all flushed | `make targets`, `make scan-sim` |
+| SLVT share | at most 32% of cells | 8.47% overall, lane 9.58%, top 4.26% (final databases) | `make targets` |
+| Static IR drop | within 3% per rail | summed over the levels VDD 3.372%, VSS 2.806%; lane 1.078% and 0.990%, top 2.294% and 1.815% | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top 28 of at most 346 and one of 84; all flushed on the final databases | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none; top 3 shapes (0.15 um) of one net in the first band, the detailed route's one violation | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | about 37,200 cells of its own, 7 SRAMs | `runs/first_synthesis.rst` |
 | RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20; top 27 of 30 | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff` mutants |
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
 of the project's own is needed. `signoff` checks the clock-pin slew at
