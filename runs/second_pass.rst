@@ -204,9 +204,10 @@ and sdc. The verdict is SIGNOFF FAIL, and the run's figures are in
        width -38.7 ps at one clock pin
      - The routed tree's spread (section 3), no repair after routing
    * - clocks
-     - clock pin slew over 60 ps at TT only, 87 pins, worst 378 ps;
+     - clock pin slew over 60 ps at TT, 87 pins, worst 378 ps;
        port skew 45.0 ps at one of 244 port registers
-     - The TT-only slew is not traced; the skew is the tree's spread
+     - The worst pin hangs 70 um from its leaf buffer, whose sinks lie
+       up to 70 um apart (69.6 fF); the skew is the tree's spread
    * - electrical
      - 722 slew pins at SS (worst 0.741 ns); 31 ports with no buffer
      - No repair after routing
@@ -260,5 +261,5 @@ of a rebuild of the lane; it is not applied.
   timing repair, and a full detailed route from the guides.
 * A synthesis hook that keeps the slices' lane port registers apart, and
   the top rebuilt from synthesis.
-* The top's TT-only clock slew, its VDD drop, and the M6 wire in the
-  first reserved band.
+* Narrower sink clusters in the top's tree (clock pin slew), the top's
+  VDD drop, and the M6 wire in the first reserved band.

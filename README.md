@@ -45,7 +45,7 @@ Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
 - Top timing: setup -241.3 ps at SS, hold -167.6 ps at FF, one clock
   pin under its minimum pulse width, and 87 clock pins over the slew
-  limit at TT only. After routing the clock gates, lane clock pins and
+  limit at TT, the worst 70 um from its leaf buffer. After routing the clock gates, lane clock pins and
   free leaves lie up to 200 ps apart, although the tree stage, which
   balanced them on estimated parasitics, read -1.2 ps and +6.5 ps. The
   balance and the repair must move after extraction, into a repair round
