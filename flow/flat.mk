@@ -53,6 +53,7 @@ FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
 FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(LANE_SPEF_$(1)) \
 FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 FLAT_SDC=$(TOP_FLOW)/$(2).sdc FLAT_REPORT=$(3)/$(1)_$(2).rpt FLAT_TABLE=$(3)/$(1)_$(2).table \
+FLAT_MEET=$(3)/$(1)_$(2).meet \
 $(4) sta -no_init -no_splash -exit $(FLAT_SCRIPT) > $(3)/$(1)_$(2).log 2>&1
 endef
 
@@ -67,10 +68,12 @@ FLAT_CLOCKS_NOTE     = $(FLAT_CLOCKS)$(if $(filter ideal,$(FLAT_CLOCKS)), (devel
 
 # Every session runs even after a failure, so that the summary shows all
 # of them, and the target fails at the end. The summary lists the rows by
-# instance, then the runs that gave no table, then the failures.
+# instance, then the runs that gave no table, then the clock arrival figures
+# of each lane, then the failures.
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
-	rm -f $(FLAT_WORK)/*.table $(FLAT_WORK)/*.rpt $(FLAT_WORK)/*.log $(FLAT_WORK)/summary.txt
+	rm -f $(FLAT_WORK)/*.table $(FLAT_WORK)/*.meet $(FLAT_WORK)/*.rpt $(FLAT_WORK)/*.log \
+	      $(FLAT_WORK)/summary.txt
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  echo "flat-timing: $(corner) $(mode), log in $(FLAT_WORK)/$(corner)_$(mode).log"; \
@@ -91,6 +94,13 @@ flat-timing:
 	    [ -f $(FLAT_WORK)/$$run.table ] || echo "$$run: no result, see $(FLAT_WORK)/$$run.log"; \
 	  done; \
 	  echo ""; \
+	  echo "Clock arrival at lane port and slice registers, slice mean less port mean"; \
+	  echo ""; \
+	  head -q -n 1 $(FLAT_RUNS:%=$(FLAT_WORK)/%.meet) 2>/dev/null | head -n 1; \
+	  for run in $(FLAT_RUNS); do \
+	    [ ! -f $(FLAT_WORK)/$$run.meet ] || tail -n +2 $(FLAT_WORK)/$$run.meet; \
+	  done | sort -s -k 1,1; \
+	  echo ""; \
 	  if [ $$status = 0 ]; then \
 	    echo "Every session passed."; \
 	  else \
@@ -107,10 +117,14 @@ flat-timing:
 
 # Each case must fail at the slow corner in func mode with its own message:
 # a missing lane SPEF, a lane SPEF cut after its first net, the box store's
-# SRAM view left out, and one lane whose pins are all left open in the top's
-# netlist.
-FLAT_FAULT      = $(FLAT_WORK)/fault
-FLAT_FAULT_LANE = u_lane3
+# SRAM view left out, one lane whose pins are all left open in the top's
+# netlist, one lane whose clock enters 400 ps late, and one lane whose slice
+# is renamed in the top's netlist. The late lane's slice registers must come
+# out at least 100 ps ahead of its port registers, so that a lane that
+# already misses the limit is not taken for the fault.
+FLAT_FAULT       = $(FLAT_WORK)/fault
+FLAT_FAULT_LANE  = u_lane3
+FLAT_FAULT_SLICE = u_xbar.u_slice$(FLAT_FAULT_LANE:u_lane%=%)
 
 # $(call flat_expect,CASE,MESSAGE,SETTINGS)
 define flat_expect
@@ -129,6 +143,9 @@ flat-timing-fault:
 	awk '{ print } /^\*END/ { exit }' $(LANE_SPEF_slow) > $(FLAT_FAULT)/one_net.spef
 	awk '/^ *bpe_lane $(FLAT_FAULT_LANE) \(/ { print "  bpe_lane $(FLAT_FAULT_LANE) ();"; skip = 1 } \
 	     skip { if (/\);$$/) skip = 0; next } { print }' $(TOP_NETLIST) > $(FLAT_FAULT)/open_lane.v
+	{ cat $(TOP_FLOW)/func.sdc; echo "set late_lane $(FLAT_FAULT_LANE)"; \
+	  cat $(CURDIR)/tests/flat/late_clock.sdc; } > $(FLAT_FAULT)/late_clock.sdc
+	sed 's/$(subst .,\.,$(FLAT_FAULT_SLICE))\./u_xbar.u_renamed./g' $(TOP_NETLIST) > $(FLAT_FAULT)/no_slice.v
 	@status=0; \
 	$(call flat_expect,missing_spef,flat: missing input .*missing.spef, \
 	  FLAT_PARASITICS=extracted FLAT_LANE_SPEF=$(FLAT_FAULT)/missing.spef); \
@@ -138,4 +155,8 @@ flat-timing-fault:
 	  FLAT_MACRO_LIBS="$(filter-out %/fakeram7_2048x39.lib,$(FLAT_MACRO_LIBS))"); \
 	$(call flat_expect,open_lane,no boundary path for $(FLAT_FAULT_LANE), \
 	  FLAT_PARASITICS=none FLAT_TOP_NETLIST=$(FLAT_FAULT)/open_lane.v); \
+	$(call flat_expect,late_clock,$(FLAT_FAULT_LANE) port and slice registers differ by -[1-9][0-9][0-9]\., \
+	  FLAT_PARASITICS=none FLAT_SDC=$(FLAT_FAULT)/late_clock.sdc); \
+	$(call flat_expect,no_slice,no slice register matching $(FLAT_FAULT_SLICE), \
+	  FLAT_PARASITICS=none FLAT_TOP_NETLIST=$(FLAT_FAULT)/no_slice.v); \
 	exit $$status

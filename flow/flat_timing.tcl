@@ -204,6 +204,133 @@ foreach {check delay} {setup max hold min} {
 }
 
 # ============================================================================
+# Clock arrival at the lane boundary
+# ============================================================================
+
+# A lane port register launches or captures a path through a lane pin other
+# than the clock and scan pins. The slice registers of lane N are every
+# register of the top's slice N. The two groups must meet in the late rising
+# arrival at their clock pins, within the limit at the slow corner in
+# functional mode.
+set meet_clock    clk_core
+set meet_limit    30.0
+set meet_excluded {clk_core scan_en test_mode scan_in scan_out}
+
+set registers {}
+foreach cell [all_registers] {
+    if {![string match fakeram* [get_property $cell ref_name]]} {
+        dict set registers [get_full_name $cell] $cell
+    }
+}
+
+# The late arrival in ps of the clock's rising edge at a register's clock
+# pin, or empty where the pin has no arrival from that clock alone
+proc clock_arrival {cell} {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $pin] != 1} {
+        return {}
+    }
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+        lappend clocks [get_name $clock]
+    }
+    if {$clocks ne [list $::meet_clock]} {
+        return {}
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "" || $path eq "NULL"} {
+        return {}
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# Count, min, mean and max of a list of arrivals
+proc arrival_statistics {arrivals} {
+    set sorted [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $sorted {
+        set sum [expr {$sum + $arrival}]
+    }
+    return [list [llength $sorted] [lindex $sorted 0] \
+                 [expr {$sum / [llength $sorted]}] [lindex $sorted end]]
+}
+
+sta::find_timing
+
+set meet {}
+set unclocked {}
+set unfound {}
+foreach lane $lanes {
+    if {![regexp {([0-9]+)$} $lane -> index]} {
+        error "flat: lane instance '$lane' has no number"
+    }
+
+    # Lane port registers
+    set boundary_inputs {}
+    set boundary_outputs {}
+    foreach pin [get_pins $lane/*] {
+        regsub {^.*/} [get_full_name $pin] {} port
+        regsub {\[[0-9]+\]$} $port {} port
+        if {$port in $meet_excluded} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend boundary_inputs $pin
+        } else {
+            lappend boundary_outputs $pin
+        }
+    }
+    set ends {}
+    if {[llength $boundary_inputs]} {
+        set ends [get_fanout -from $boundary_inputs -endpoints_only -flat -only_cells]
+    }
+    set starts {}
+    if {[llength $boundary_outputs]} {
+        set starts [get_fanin -to $boundary_outputs -startpoints_only -flat -only_cells]
+    }
+    set port_cells {}
+    foreach cell [concat $ends $starts] {
+        set name [get_full_name $cell]
+        if {[part_of $name] eq $lane && [dict exists $registers $name]} {
+            dict set port_cells $name $cell
+        }
+    }
+
+    # Slice registers
+    set slice_pattern "u_xbar.u_slice$index.*"
+    set slice_cells {}
+    dict for {name cell} $registers {
+        if {[string match $slice_pattern $name]} {
+            dict set slice_cells $name $cell
+        }
+    }
+
+    # Arrivals and figures
+    set groups {}
+    if {![dict size $port_cells]} {
+        lappend unfound "lane port register in $lane"
+    }
+    if {![dict size $slice_cells]} {
+        lappend unfound "slice register matching $slice_pattern"
+    }
+    foreach {group group_cells} [list port $port_cells slice $slice_cells] {
+        set arrivals {}
+        dict for {name cell} $group_cells {
+            set arrival [clock_arrival $cell]
+            if {$arrival eq ""} {
+                lappend unclocked $name
+            } else {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals]} {
+            dict set groups $group [arrival_statistics $arrivals]
+        } else {
+            dict set groups $group {}
+        }
+    }
+    dict set meet $lane $groups
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
@@ -223,6 +350,55 @@ foreach row $rows {
 
 set file [open $::env(FLAT_TABLE) w]
 puts $file [join $table \n]
+close $file
+
+# Arrivals by group, then the two figures of each lane
+set group_format "%-8s %-6s %9s %9s %9s %9s"
+set groups_table {}
+lappend groups_table [format $group_format lane group registers min_ps mean_ps max_ps]
+set meet_format "%-8s %-8s %-6s %18s %9s %8s  %s"
+set meet_table {}
+lappend meet_table [format $meet_format lane corner mode mean_difference_ps spread_ps limit_ps result]
+set meet_judged [expr {$corner eq "slow" && $mode eq "func"}]
+set meet_failures {}
+dict for {lane groups} $meet {
+    foreach group {port slice} {
+        set figures [dict get $groups $group]
+        if {![llength $figures]} {
+            lappend groups_table [format $group_format $lane $group 0 - - -]
+            continue
+        }
+        lassign $figures count low mean high
+        lappend groups_table [format $group_format $lane $group $count \
+                                  [format %.1f $low] [format %.1f $mean] [format %.1f $high]]
+    }
+
+    set port  [dict get $groups port]
+    set slice [dict get $groups slice]
+    if {![llength $port] || ![llength $slice]} {
+        lappend meet_table [format $meet_format $lane $corner $mode none none - "not measured"]
+        continue
+    }
+    set difference [expr {[lindex $slice 2] - [lindex $port 2]}]
+    set spread [expr {max([lindex $port 3], [lindex $slice 3]) - min([lindex $port 1], [lindex $slice 1])}]
+    set limit -
+    set result -
+    if {$meet_judged} {
+        set limit [format %.0f $meet_limit]
+        if {abs($difference) <= $meet_limit} {
+            set result pass
+        } else {
+            set result fail
+            lappend meet_failures [format "%s port and slice registers differ by %.1f ps in mean clock arrival, over %.0f ps" \
+                                       $lane $difference $meet_limit]
+        }
+    }
+    lappend meet_table [format $meet_format $lane $corner $mode \
+                            [format %.1f $difference] [format %.1f $spread] $limit $result]
+}
+
+set file [open $::env(FLAT_MEET) w]
+puts $file [join $meet_table \n]
 close $file
 
 set report [open $::env(FLAT_REPORT) w]
@@ -254,6 +430,18 @@ if {$parasitics eq "extracted"} {
     }
     puts $report ""
 }
+puts $report "Late rising arrival of $meet_clock at lane port and slice registers, ps"
+puts $report [join $groups_table \n]
+puts $report ""
+puts $report [join $meet_table \n]
+if {[llength $unclocked]} {
+    puts $report ""
+    puts $report "Registers without a $meet_clock arrival, [llength $unclocked] in all"
+    foreach name [lrange $unclocked 0 19] {
+        puts $report "  $name"
+    }
+}
+puts $report ""
 puts $report "Worst slack by part, ps"
 puts $report [join $table \n]
 foreach row $rows {
@@ -278,6 +466,13 @@ dict for {part names} $annotation {
 foreach item $missing {
     lappend failures "no boundary path for $item"
 }
+foreach item $unfound {
+    lappend failures "no $item"
+}
+if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] lane port or slice registers without a $meet_clock arrival"
+}
+set failures [concat $failures $meet_failures]
 if {[llength $failures]} {
     foreach failure $failures {
         puts "flat: FAIL $corner $mode: $failure"
