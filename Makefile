@@ -146,7 +146,8 @@ TOP_SETTINGS = $(NUM_CORES) $(DONT_USE)
 TOP_SYNTH_INPUTS = $(CURDIR)/rtl/bpe_top.sv $(sort $(wildcard $(CURDIR)/rtl/top_*.sv)) \
                    $(addprefix $(CURDIR)/rtl/,bpe_sram_2048x39.sv bpe_sram_256x128.sv \
                                               bpe_clock_gate.sv bpe_sync.sv) \
-                   $(TOP_FLOW)/synth.mk $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
+                   $(TOP_FLOW)/synth.mk $(TOP_FLOW)/synth_keep.tcl \
+                   $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
                    $(LANE_RESULTS)/bpe_lane.lef $(LANE_WORK)/views/bpe_lane_slow.lib
 
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \

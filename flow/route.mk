@@ -2,7 +2,7 @@
 # route.mk : clock tree, routing, fill and GDS of lane and top
 # ============================================================================
 
-.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
         top-cts top-grt top-route top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
@@ -22,6 +22,10 @@ LANE_GRT_INPUTS = $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_LAY
 
 LANE_ROUTE_INPUTS = $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_CONFIG)
 
+LANE_ECO_INPUTS = $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_CONFIG) \
+                  $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco.tcl \
+                  $(CURDIR)/flow/common/port_buffers.tcl
+
 LANE_FINAL_INPUTS = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_LAYOUT_CONFIG)
 
 lane-cts: lane-place
@@ -33,12 +37,19 @@ lane-grt: lane-cts
 	  bash -c "$(LANE_LAYOUT_ORFS) do-grt"
 
 lane-route: lane-grt
-	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_ROUTE_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	$(STAGE) $(LANE_RESULTS)/5_3_fillcell.odb "$(LANE_SETTINGS)" $(LANE_ROUTE_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell"
+
+# Repair round on the routed lane: port buffers, slew and timing repaired
+# on the extracted parasitics, then a full detailed route. It writes
+# 5_route.odb for the final stage.
+lane-eco: lane-route
+	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_ECO_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 # The GDS is streamed from the flow's own results, since its layer
 # technology finds the LEFs relative to the DEF and drops vias elsewhere.
-lane-final: lane-route
+lane-final: lane-eco
 	$(STAGE) $(LANE_RESULTS)/6_final.gds "$(LANE_SETTINGS)" $(LANE_FINAL_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-finish && $(LANE_LAYOUT_ORFS) do-gds"
 
@@ -57,15 +68,15 @@ lane-views-final: lane-final
 	  $(LANE_RESULTS)/6_final.spef $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl -- \
 	  bash -c "$(call lane_views,$(LANE_RESULTS)/6_final.odb,$(LANE_WORK)/views/final,VIEW_SPEF=$(LANE_RESULTS)/6_final.spef)"
 
-# Views of the routed lane from its route stage, from which the top's tree
-# is built.
+# Views of the routed lane from its detailed route, before the repair
+# round, from which the top's tree is built.
 lane-views-route: lane-route
-	$(STAGE) $(LANE_WORK)/views/route/bpe_lane_slow.lib "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_route.odb \
+	$(STAGE) $(LANE_WORK)/views/route/bpe_lane_slow.lib "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_3_fillcell.odb \
 	  $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl $(CURDIR)/flow/common/extract.tcl -- \
 	  bash -c "mkdir -p $(LANE_WORK)/views/route \
 	           && $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_route \
-	                EXTRACT_DB=$(LANE_RESULTS)/5_route.odb EXTRACT_SPEF=$(LANE_WORK)/views/route/bpe_lane.spef \
-	           && $(call lane_views,$(LANE_RESULTS)/5_route.odb,$(LANE_WORK)/views/route,VIEW_SPEF=$(LANE_WORK)/views/route/bpe_lane.spef)"
+	                EXTRACT_DB=$(LANE_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(LANE_WORK)/views/route/bpe_lane.spef \
+	           && $(call lane_views,$(LANE_RESULTS)/5_3_fillcell.odb,$(LANE_WORK)/views/route,VIEW_SPEF=$(LANE_WORK)/views/route/bpe_lane.spef)"
 
 lane-images-final: lane-final
 	IMAGE_DB=$(LANE_RESULTS)/6_final.odb IMAGE_DIR=$(CURDIR)/runs IMAGE_VIEWS=routed \
@@ -96,7 +107,10 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
 
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) \
-                 $(TOP_FLOW)/grt_pre.tcl
+                 $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl $(TOP_FLOW)/grt_repair.tcl \
+                 $(TOP_FLOW)/grt_spef.tcl \
+                 $(CURDIR)/flow/common/rebalance.tcl \
+                 $(CURDIR)/flow/common/balance.tcl $(CURDIR)/flow/common/port_buffers.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG)
 
@@ -117,16 +131,23 @@ top-cts: top-place lane-views-route
 	$(STAGE) $(TOP_RESULTS)/4_cts.odb "$(TOP_SETTINGS)" $(TOP_CTS_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) do-cts"
 
-# Repair at global route waits for extraction, since on global routes the
-# tree's skew grew from 160 to 330 ps and hold repair there inserted
-# buffers at about 60 a minute. The clock nets lose their double spacing
-# first (grt_pre.tcl). The router's overflow rounds stay at 30, since the
-# flow's later incremental routes fail on any overflow left.
-TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl
+# The clock nets lose their double spacing before global routing
+# (grt_pre.tcl). After it, grt_repair.tcl buffers bare ports, sets the
+# clock balance again on the global routes' parasitics in two rounds and
+# repairs slew and timing, in place of the flow's own repair there. The
+# router's overflow rounds stay at 30.
+TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl \
+               POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl
 
 top-grt: top-cts
 	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) do-grt"
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) do-grt \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_1 GRT_REPAIR_ROUND=1 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_spef \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2"
 
 # The top's detailed route runs alone, so it takes 14 threads.
 TOP_ROUTE_THREADS = 14

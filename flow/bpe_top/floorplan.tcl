@@ -121,3 +121,22 @@ block_m6_bands $block $bands $die_left $die_right
 foreach band $bands {
     puts [format "floorplan: M6 band %.3f to %.3f um" {*}$band]
 }
+
+# No cell stands in a channel at a band's height: the detailed route had
+# to leave such a cell through vias on M6, and left one short against the
+# band's blockage there. The lanes fill the row from edge to edge, so the
+# rows that meet a band are taken out whole, before the tap step.
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach band $bands {
+        lassign $band low high
+        if {[$box yMax] > round($low * $dbu) && [$box yMin] < round($high * $dbu)} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed rows at the bands removed"
+

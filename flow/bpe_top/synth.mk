@@ -39,3 +39,7 @@ export CORNER         = WC
 export ASAP7_USE_VT  ?= LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS     = -noabc
+
+# Registers at the crossbar slices' and queues' outputs stay apart
+# (synth_keep.tcl).
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl

@@ -1,0 +1,109 @@
+# ============================================================================
+# eco.tcl : repair round on the routed database
+# ============================================================================
+
+# Run through ORFS 'make run' on the detailed route's 5_3_fillcell.odb. It
+# writes 5_route.odb and 5_route.sdc for the final stage. The repair reads
+# the extracted parasitics, and the nets that it changes have none until
+# they are routed, since the resizer refuses extracted and estimated
+# parasitics side by side (EST-0104). Its edits therefore stay local, and
+# clock leaves are not moved: a leaf moved onto a net higher in the tree
+# read up to 150 ps early with no wire, and the repair then worked against
+# that error.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(COMMON_FLOW_DIR)/port_buffers.tcl
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco_report {label} {
+    puts [format "eco: %-9s setup %8.1f ps  hold %8.1f ps  slew %d  cap %d" $label \
+              [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed block
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_report before
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+puts "eco: [buffer_bare_ports $block BUFx4_ASAP7_75t_R] ports buffered"
+
+eco_report edited
+
+repair_design_helper
+eco_report design
+repair_timing_helper
+eco_report timing
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The detailed router routes every net that has guides, over any wires
+# left in place, so every signal wire goes and the block is routed again
+# from the guides that the global router has brought up to date.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+puts "eco: wires of $destroyed nets removed"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                    -verbose 1 -drc_report_iter_step 5]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_report after
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
