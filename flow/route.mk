@@ -39,17 +39,21 @@ lane-grt: lane-cts
 lane-route: lane-grt
 	$(STAGE) $(LANE_RESULTS)/5_3_fillcell.odb "$(LANE_SETTINGS)" $(LANE_ROUTE_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell"
+	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_3_fillcell.odb -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) do-5_route do-5_route.sdc"
 
 # Repair round on the routed lane: port buffers, slew and timing repaired
 # on the extracted parasitics, then a full detailed route. It writes
-# 5_route.odb for the final stage.
+# 5_4_eco.odb, which the final stage does not read yet: its first run
+# wrote the database after the last extraction, which broke the wires
+# (eco.tcl), and the mended round has not run.
 lane-eco: lane-route
-	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_ECO_INPUTS) -- \
+	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS)" $(LANE_ECO_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 # The GDS is streamed from the flow's own results, since its layer
 # technology finds the LEFs relative to the DEF and drops vias elsewhere.
-lane-final: lane-eco
+lane-final: lane-route
 	$(STAGE) $(LANE_RESULTS)/6_final.gds "$(LANE_SETTINGS)" $(LANE_FINAL_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-finish && $(LANE_LAYOUT_ORFS) do-gds"
 

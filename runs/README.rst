@@ -208,6 +208,31 @@ and lanes included, and utilization is taken over the core.
      - 1
      - 107,904
      - 58%
+   * - top-cts-8
+     - 04678bc
+     - bpe_top
+     - Clock tree of the resynthesized top (slice registers kept, band
+       rows removed), 5,943 hold buffers
+     - +1.2
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-8
+     - 04678bc
+     - bpe_top
+     - Global route, two balance rounds, port buffers and repair; the
+       figures are the second round's on its own parasitics, where the
+       nets that it changed have none
+     - -17.7
+     - -135
+     - -61.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -236,3 +261,7 @@ The runs that decided something have a record of their own.
      - The top's first full sign-off, the scan re-stitch fault, the
        rebuild with the clock balance, registers merged across slices,
        the repair round after routing, and the rebuilt top's sign-off
+   * - ``third_pass.rst``
+     - The clock balance and repair on global routes, the kept slice
+       registers, the band rows, the lane's repair round, and this
+       pass's sign-off

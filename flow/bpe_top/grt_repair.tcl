@@ -46,6 +46,7 @@ if {$round == 1} {
 }
 lassign [balance_adjust $block $::env(SLOW_LIB_FILES) 50 30.0 clkbuf_balance $round] added removed moved
 puts "grt_repair: balance round $round, $added buffers added, $removed removed, $moved units moved"
+puts "grt_repair: [balance_drop_unloaded $block] buffers without a load removed"
 balance_report $block $::env(SLOW_LIB_FILES) clkbuf_balance
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run through ORFS 'make run' on the detailed route's 5_3_fillcell.odb. It
-# writes 5_route.odb and 5_route.sdc for the final stage. The repair reads
+# writes 5_4_eco.odb and 5_4_eco.sdc. The repair reads
 # the extracted parasitics, and the nets that it changes have none until
 # they are routed, since the resizer refuses extracted and estimated
 # parasitics side by side (EST-0104). Its edits therefore stay local, and
@@ -102,8 +102,11 @@ check_placement
 # Result
 # ----------------------------------------------------------------------------
 
+# The database is written before the last extraction, which reworks the
+# wires in the database: one written after it read thousands of
+# minimum-area and spacing violations at sign-off where the detailed route
+# had left none.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -119,3 +119,26 @@ proc balance_adjust {block libs percentile stage_delay prefix round {add 1} {lat
     }
     return [list $added $removed $moved]
 }
+
+# Buffers left driving nothing after units moved, and the buffers that fed
+# only them. The detailed router stops on such a pin (DRT-0222), since the
+# global router gives a net with no load no guide. Returns their number.
+proc balance_drop_unloaded {block} {
+    set dropped 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr dropped
+            set found 1
+        }
+    }
+    return $dropped
+}
