@@ -233,6 +233,17 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - n/a
      - n/a
+   * - top-route-3
+     - 403470c
+     - bpe_top
+     - Detailed route and final stage, flow's report
+     - -248.7
+     - -47,499
+     - n/a
+     - 0
+     - 0
+     - 108,313
+     - 59%
 
 2. Records
 ==========

@@ -156,3 +156,165 @@ round has run and passed; that run did not fit in this pass, since it
 would have shared memory with the top's detailed route. The lane of this
 pass is therefore the lane of the second pass, rebuilt from its detailed
 route, and the record of the failed run was not kept.
+
+4. The top of this pass
+=======================
+
+The top was synthesized again with the keep hook and taken through the
+new global route stage (commit 04678bc, with the step of commit 403470c
+below). Figures at SS on the flow's own estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Slew pins
+     - Notes
+   * - Tree stage, after its repair
+     - +1.2
+     - +7.7
+     -
+     - 126 chain buffers, 5,943 hold buffers (2,595 in the second pass)
+   * - Global route
+     - -274.3
+     - -125.0
+     - 813
+     - 0 overflow, 14 minutes
+   * - First round
+     -
+     -
+     -
+     - 38 ports buffered; 47 chain buffers added, 35 removed, 20 units
+       moved; global route again, 0 overflow, 19 minutes
+   * - Second round, before its edits
+     - -283.8
+     - -106.8
+     - 854
+     - 19 chain buffers added, 18 removed
+   * - Second round, after repair
+     - -17.7
+     - -61.0
+     - 319
+     - 201 buffers and 38 resizes for slew, 423 resizes for setup, 735
+       hold buffers; the hold repair stopped on shift paths into scan
+       inputs (RSZ-0064); global route again, 0 overflow, 18 minutes
+
+The figures after repair are on the round's own parasitics, where the
+nets that it changed have none.
+
+The detailed route stopped at once (DRT-0222) on ``delaybuf_80_clk_core``,
+a tree buffer whose only load had moved in the first round. A step that
+removes buffers without a load was added after the balance, and was run
+by itself on the second round's database. As first written it also took
+out the tree's 225 dummy loads that are buffers (BUFx2 and BUFx4f for
+the most part, whose outputs have no net), since it treated a missing
+output net as no load; the tree's dummy inverters stayed. The step now
+leaves cells whose outputs have no net, and the effect of those 225
+missing loads on this top's clock arrivals, a few fF on their nets, was
+not measured apart.
+
+The detailed route took 69 minutes at 14 threads (25.8 GB peak) and left
+no violation, against one in the second pass. The final stage gives
+108,313 um2 of design area at 59% utilization.
+
+5. Flat timing and the 30 ps meeting point
+==========================================
+
+``make flat-timing FLAT_CORNERS=slow FLAT_MODES=func`` ran on the final
+netlists and extracted parasitics of this pass (top of commit 403470c,
+lane of commit a52fefc). Only the slow corner in func mode was run; the
+other five sessions were not.
+
+.. list-table:: Late clock arrival at SS, ps
+   :header-rows: 1
+
+   * - Lane
+     - Port registers (min / mean / max)
+     - Slice registers (min / mean / max)
+     - Slice less port, means
+     - Second pass
+   * - u_lane0
+     - 742.0 / 760.1 / 810.7
+     - 659.0 / 726.7 / 816.0
+     - -33.4 (fail)
+     - +44.9 (fail)
+   * - u_lane1
+     - 748.3 / 766.6 / 817.1
+     - 656.5 / 733.6 / 832.3
+     - -32.9 (fail)
+     - +31.7 (fail)
+   * - u_lane2
+     - 731.4 / 749.7 / 800.2
+     - 657.2 / 726.6 / 805.7
+     - -23.1 (pass)
+     - +15.4 (pass)
+   * - u_lane3
+     - 708.9 / 727.2 / 777.7
+     - 658.9 / 712.8 / 773.6
+     - -14.4 (pass)
+     - +17.8 (pass)
+
+The slices' latest registers came in from 838 to 927 ps to 774 to 832
+ps, and the sign of the difference turned: the slices now lead. The
+balance sets each lane's clock pin by the mean arrival over all of the
+lane's registers, which its timing view gives, while the lane's port
+registers arrive 20 to 30 ps after that mean (the lane's port-skew
+miss). Counting each lane at its port registers' mean instead is the
+next change to the balance.
+
+Worst paths across the lane boundaries at SS: setup -206.2 ps out of
+``u_lane0`` into ``u_xbar.u_slice0.u_fetch_queue.request[0]``, whose
+clock arrives at 592 ps on ``clkbuf_leaf_103_clk_core_regs`` against a
+launch at 770 ps, and -193.1 ps out of ``u_lane1`` into the same queue
+of slice 1; hold -35.2 ps out of ``u_lane2``. Inside the lanes, setup
+reads -52.2 ps (``u_lane0``), where the lane alone reads -28.5 ps.
+
+6. Sign-off of this top
+=======================
+
+``signoff run signoff/bpe_top.toml -j 12 --record`` ran on this top with
+the lane of this pass (SIGNOFF OPEN, 22 passed, the same figures as
+before). Verdict SIGNOFF FAIL, 22 checks passed, among them gatesim
+(24 of 24), equiv, lvs, drc, crossings, structure and power. Misses,
+each a row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This pass
+     - Second pass
+   * - slack, setup
+     - -233.1 ps at SS (639 endpoints), -35.4 ps at TT
+     - -241.3 ps at SS (298 endpoints)
+   * - slack, hold
+     - -124.3 ps at SS, -83.6 ps at TT, -93.6 ps at FF
+     - -103.7 ps at SS, -141.3 ps at TT, -167.6 ps at FF
+   * - slack, pulse width
+     - passes
+     - -38.7 ps
+   * - clocks
+     - port skew 70.8 ps at SS; 278 pins over 60 ps at TT, worst 347.7 ps
+     - port skew 45.0 ps; 87 pins, worst 378 ps
+   * - electrical
+     - 875 slew pins at SS; port buffers pass
+     - 722 slew pins; 31 ports without a buffer
+   * - routing
+     - no violation (the item that fails is the stale pending row)
+     - one M6 short in a reserved band
+   * - ir
+     - VDD 4.15%, VSS 3.96% (peaks at lanes 2 and 1)
+     - VDD 2.29%, VSS 1.82%
+   * - rtl
+     - 2,664 registers differ (queue storage, head entries, pair data;
+       one slice-3 credit register), 12 undecided
+     - 1,125 registers and 96 lane inputs differ
+
+The lane inputs now match, so the kept slice registers did what they
+were for, but the queues' registers no longer pair, and the IR drop rose
+at the lanes. Neither is traced yet. ``make targets`` and the scan flush
+ran as follows: the scan flush on the final databases passes (lane 20
+chains, top 109 chains, 600 cycles); ``make targets`` was not run on this
+top.

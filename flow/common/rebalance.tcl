@@ -120,9 +120,11 @@ proc balance_adjust {block libs percentile stage_delay prefix round {add 1} {lat
     return [list $added $removed $moved]
 }
 
-# Buffers left driving nothing after units moved, and the buffers that fed
-# only them. The detailed router stops on such a pin (DRT-0222), since the
-# global router gives a net with no load no guide. Returns their number.
+# Buffers whose output net was left with no load after units moved, and
+# the buffers that fed only them. The detailed router stops on such a pin
+# (DRT-0222), since the global router gives a net with no load no guide.
+# The tree's dummy loads, whose outputs have no net, stay. Returns the
+# number removed.
 proc balance_drop_unloaded {block} {
     set dropped 0
     set found 1
@@ -131,11 +133,9 @@ proc balance_drop_unloaded {block} {
         foreach inst [$block getInsts] {
             if {![string match BUF* [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+            if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
             odb::dbInst_destroy $inst
-            if {$output ne "NULL"} {
-                odb::dbNet_destroy $output
-            }
+            odb::dbNet_destroy $output
             incr dropped
             set found 1
         }

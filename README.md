@@ -17,19 +17,16 @@ planned size.
 ## Status
 
 Not signed off. Both levels are routed and streamed to GDS, and the full
-`signoff` has run at both, in both modes and at all corners. The lane
-(commit a52fefc) gives SIGNOFF OPEN with 22 checks passed. The top,
-rebuilt from its clock tree after its first full run found a flow fault
-in the scan re-stitch (commit dd9949c, configuration of commit 51796d9),
-gives SIGNOFF FAIL: 22 checks pass, among them bench, gatesim, equiv,
-lvs, drc, crossings, structure and power, and slack, clocks, electrical,
-ir, routing and rtl miss. Its levels item failed because the lane's GDS
-had been written again after the lane's run; the lane's full run was
-repeated on it (SIGNOFF OPEN, 22 passed, the same figures), and the
-top's levels item now reads open. The flat timing of the four lanes has
-run at every corner and mode. The RTL is frozen at commit 48b0ef7.
-Figures name their run in `runs/README.rst`, and `runs/second_pass.rst`
-records this pass.
+`signoff` has run at both. The lane (commit a52fefc, rebuilt from its
+detailed route in this pass) gives SIGNOFF OPEN with 22 checks passed.
+The top was synthesized again with the crossbar slices' registers kept
+apart and taken to GDS with its clock balance and repair moved to the
+global route stage (commits 04678bc and 403470c); its full run (--record) gives
+SIGNOFF FAIL with 22 checks passed, among them gatesim, equiv, lvs, drc,
+crossings and power; rtl, routing, ir, slack, clocks and electrical
+fail, and levels reads open. The flat timing of this top has run at the slow corner in
+func mode only. The RTL is frozen at commit 48b0ef7. Figures name their
+run in `runs/README.rst`, and `runs/third_pass.rst` records this pass.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -43,34 +40,37 @@ fail on a bad input; `make signoff`; CI with coverage; the RTL freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Top timing: setup -241.3 ps at SS, hold -167.6 ps at FF, one clock
-  pin under its minimum pulse width, and 87 clock pins over the slew
-  limit at TT, the worst 70 um from its leaf buffer. After routing the clock gates, lane clock pins and
-  free leaves lie up to 200 ps apart, although the tree stage, which
-  balanced them on estimated parasitics, read -1.2 ps and +6.5 ps. The
-  balance and the repair must move after extraction, into a repair round
-  on the routed database, which needs a full detailed route since the
-  router re-routes every net (`runs/second_pass.rst`, section 5).
-- Top: 722 slew pins at SS and 31 ports without a buffer, for want of
-  that round; IR drop 2.29% on VDD against the top's share of 2%, and
-  3.37% summed over the levels against 3%; one net with 0.15 um of M6
-  in the first reserved band, where it shorts a lane obstruction, the
-  one violation the detailed route left.
-- Top tree: the lanes' port registers and the slices' registers do not
-  meet within 30 ps (the flat timing's boundary misses below).
-- Top `rtl`: synthesis merges equal registers across the crossbar
-  slices, so that one slice-0 flop drives the inputs of lanes 1 to 3.
-  A synthesis hook that keeps them apart is the planned fix, and it
-  reruns the top from synthesis.
+- Top timing at sign-off: setup -233.1 ps at SS (639 endpoints), hold
+  -124.3 ps at SS and -93.6 ps at FF, port skew 70.8 ps against 44.4 ps,
+  278 clock pins over the 60 ps slew limit at TT and 875 slew pins at SS.
+  The balance on global routes narrowed the slices' late tail, but its
+  large moves of clock units landed far from their aim, and leaves
+  outside its units stayed early (`runs/third_pass.rst`).
+- Top `rtl`: with the slice registers kept, 2,664 registers differ, now
+  the queues' storage and pair data, whose pointers synthesis re-encodes;
+  not yet traced. The one M6 short, the port buffers and the pulse-width
+  miss of the second pass are gone.
+- Top IR drop: 4.15% on VDD and 3.96% on VSS against 2%, up from 2.29%
+  and 1.82%, with the peaks at lanes 1 and 2; not yet traced.
+- Top tree: the lanes' port registers and the slices' registers meet
+  within 30 ps for lanes 2 and 3 (-23.1 and -14.4 ps) but not for lanes
+  0 and 1 (-33.4 and -32.9 ps, the slices leading), measured by the flat
+  timing at SS. The balance counts each lane at its registers' mean
+  arrival, and the port registers come 20 to 30 ps after it.
 - Lane: setup -28.5 ps on 22 input paths and port-register skew of 51 ps
   against 44.4 ps, both from one late branch of the tree; 12 to 17 pins
   over the slew limit; 19 scan outputs without a port buffer; IR drop
   1.078% against the lane's share of 1.0%. Its `rtl` random runs differ
   in cycle 0 only, from a register that synthesis merges from three
-  words (traced, not a functional fault).
-- Flat timing: boundary setup down to -140.9 ps (out of `u_lane0` at SS)
-  and hold down to -128.5 ps (out of `u_lane0` at SS), with no repair
-  after routing at either level (`runs/flat_timing.rst`).
+  words (traced, not a functional fault). A repair round after routing
+  (`make lane-eco`) cleared the slew, port-buffer and most setup misses
+  in its own figures, but the lane it gave failed sign-off routing and
+  drc, and the mended round has not run; the final stage does not read
+  it (`runs/third_pass.rst`, section 3).
+- Flat timing of this top: boundary setup down to -206.2 ps (out of
+  `u_lane0` into an early clock leaf of slice 0) and hold down to
+  -35.2 ps at SS; the fast and typical corners and shift mode were not
+  run on it (`runs/third_pass.rst`, section 5).
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps; top setup -241.3 ps at SS, hold -167.6 ps at FF, with no repair after routing (extracted) | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps; top setup -233.1 ps at SS, hold -124.3 ps at SS and -93.6 ps at FF (extracted, commit 403470c) | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
@@ -91,7 +91,7 @@ is an estimate.
 | SLVT share | at most 32% of cells | 8.47% overall, lane 9.58%, top 4.26% (final databases) | `make targets` |
 | Static IR drop | within 3% per rail | summed over the levels VDD 3.372%, VSS 2.806%; lane 1.078% and 0.990%, top 2.294% and 1.815% | `signoff` ir, `make targets` |
 | Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top 28 of at most 346 and one of 84; all flushed on the final databases | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none; top 3 shapes (0.15 um) of one net in the first band, the detailed route's one violation | `make targets` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none; top: the detailed route of commit 403470c left no violation, and the band check of `make targets` has not yet run on it (second pass: 3 shapes of one net) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | about 37,200 cells of its own, 7 SRAMs | `runs/first_synthesis.rst` |
 | RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
@@ -125,6 +125,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make lane-final`, `make top-final` | One level to GDS |
+| `make lane-eco` | Repair round on the routed lane, written to `5_4_eco.odb` (not yet read by the final stage) |
 | `make lane-signoff`, `make top-signoff` | A level to GDS, then its full `signoff run` |
 | `make targets` | Utilization, channels, SLVT share, IR drop over both levels, scan structure, M6 bands, four-state |
 | `make targets-fault` | Each of those checks on a damaged input, which it must fail |
