@@ -316,5 +316,8 @@ The lane inputs now match, so the kept slice registers did what they
 were for, but the queues' registers no longer pair, and the IR drop rose
 at the lanes. Neither is traced yet. ``make targets`` and the scan flush
 ran as follows: the scan flush on the final databases passes (lane 20
-chains, top 109 chains, 600 cycles); ``make targets`` was not run on this
-top.
+chains, top 109 chains, 600 cycles), and ``make targets`` gives
+utilization 52.03%, channels 8.64 um, SLVT 8.47% (top 4.66%), scan
+chains of at most 352 flops, no M6 shape in the reserved bands at either
+level, and the four-state check passing; the IR drop summed over the
+levels, VDD 5.230% and VSS 4.950%, misses 3%.

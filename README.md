@@ -88,10 +88,10 @@ is an estimate.
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
 | Partition utilization | 52% | 52.03% (routed lane) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 8.47% overall, lane 9.58%, top 4.26% (final databases) | `make targets` |
-| Static IR drop | within 3% per rail | summed over the levels VDD 3.372%, VSS 2.806%; lane 1.078% and 0.990%, top 2.294% and 1.815% | `signoff` ir, `make targets` |
+| SLVT share | at most 32% of cells | 8.47% overall, lane 9.58%, top 4.66% (final databases, commit 403470c) | `make targets` |
+| Static IR drop | within 3% per rail | summed over the levels VDD 5.230%, VSS 4.950% (fail); lane 1.078% and 0.990%, top 4.153% and 3.960% (commit 403470c) | `signoff` ir, `make targets` |
 | Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top 28 of at most 346 and one of 84; all flushed on the final databases | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none; top: the detailed route of commit 403470c left no violation, and the band check of `make targets` has not yet run on it (second pass: 3 shapes of one net) | `make targets` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (commit 403470c; the second pass had 3 shapes of one net) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | about 37,200 cells of its own, 7 SRAMs | `runs/first_synthesis.rst` |
 | RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
