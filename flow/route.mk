@@ -39,21 +39,20 @@ lane-grt: lane-cts
 lane-route: lane-grt
 	$(STAGE) $(LANE_RESULTS)/5_3_fillcell.odb "$(LANE_SETTINGS)" $(LANE_ROUTE_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell"
-	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_3_fillcell.odb -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) do-5_route do-5_route.sdc"
 
 # Repair round on the routed lane: port buffers, slew and timing repaired
-# on the extracted parasitics, then a full detailed route. It writes
-# 5_4_eco.odb, which the final stage does not read yet: its first run
-# wrote the database after the last extraction, which broke the wires
-# (eco.tcl), and the mended round has not run.
+# on the extracted parasitics, then a full detailed route. Its result is
+# the routed lane that the final stage reads.
 lane-eco: lane-route
 	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS)" $(LANE_ECO_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc -- \
+	  bash -c "cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb \
+	           && cp $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_route.sdc"
 
 # The GDS is streamed from the flow's own results, since its layer
 # technology finds the LEFs relative to the DEF and drops vias elsewhere.
-lane-final: lane-route
+lane-final: lane-eco
 	$(STAGE) $(LANE_RESULTS)/6_final.gds "$(LANE_SETTINGS)" $(LANE_FINAL_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-finish && $(LANE_LAYOUT_ORFS) do-gds"
 
@@ -107,6 +106,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
                  $(TOP_FLOW)/tree_pre.tcl $(CURDIR)/flow/common/tree_pre.tcl \
                  $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl $(CURDIR)/flow/common/balance.tcl \
+                 $(CURDIR)/flow/common/leaves.tcl \
                  $(CURDIR)/flow/common/tree_post.tcl \
                  $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
 
@@ -138,8 +138,8 @@ top-cts: top-place lane-views-route
 # The clock nets lose their double spacing before global routing
 # (grt_pre.tcl). After it, grt_repair.tcl buffers bare ports, sets the
 # clock balance again on the global routes' parasitics in two rounds and
-# repairs slew and timing, in place of the flow's own repair there. The
-# router's overflow rounds stay at 30.
+# repairs slew and timing in a third and a fourth, in place of the flow's
+# own repair there. The router's overflow rounds stay at 30.
 TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl \
                POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl
 
@@ -151,7 +151,13 @@ top-grt: top-cts
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
-	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2"
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_3 GRT_REPAIR_ROUND=3 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_4 GRT_REPAIR_ROUND=4 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_spef_final"
 
 # The top's detailed route runs alone, so it takes 14 threads.
 TOP_ROUTE_THREADS = 14

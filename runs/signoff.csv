@@ -1,17 +1,17 @@
 name,figure,value
 bpe_lane,bench_frame_cycles,10047
-bpe_lane,cell_area_um2,6312
+bpe_lane,cell_area_um2,6321.04
 bpe_lane,core_area_um2,20379.3
 bpe_lane,die_area_um2,21018.5
 bpe_lane,excepted_endpoints,0
 bpe_lane,exceptions,4
-bpe_lane,hold_slack_ns,0.001561
+bpe_lane,hold_slack_ns,0.002743
 bpe_lane,period_ns,0.88889
-bpe_lane,power_mw,42.8717
-bpe_lane,setup_slack_ns,-0.02852
+bpe_lane,power_mw,42.8771
+bpe_lane,setup_slack_ns,-0.005208
 bpe_lane,synth_cells,42823
 bpe_lane,timed_endpoints,29516
-bpe_lane,wire_length_um,297497
+bpe_lane,wire_length_um,297991
 bpe_top,bench_frame_cycles,10047
 bpe_top,cell_area_um2,8029.47
 bpe_top,core_area_um2,184459

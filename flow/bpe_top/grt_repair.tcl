@@ -2,16 +2,28 @@
 # grt_repair.tcl : port buffers, clock balance and repair on global routes
 # ============================================================================
 
-# Run through ORFS 'make run' after the global route stage, in two rounds
-# (GRT_REPAIR_ROUND). The tree stage balanced the clock units on estimated
-# wires, and after routing they lay 200 ps apart. On global routes their
-# arrivals read 40 to 60 ps later than extracted, the same for every unit
-# to within 10 ps, so the balance is set again here from the global
-# routes' parasitics. The nets that change have no parasitics until they
-# are routed, so the edits stay local, and each round ends with a global
-# route from scratch: the first buffers the ports and balances, and the
-# second balances again from the new routes and then repairs. Each writes
-# 5_1_grt.odb and 5_1_grt.sdc again.
+# Run through ORFS 'make run' after the global route stage, in four
+# rounds (GRT_REPAIR_ROUND). The tree stage balanced the clock units on
+# estimated wires, and after routing they lay 200 ps apart. On global
+# routes their arrivals read 40 to 60 ps later than extracted, the same for
+# every unit to within 10 ps, so the balance is set again here from the
+# global routes' parasitics, by chains alone. Moving late units to earlier
+# nets landed up to 158 ps from the aim, since a moved pin has no wire until
+# it is routed. The first round buffers the ports and balances, then routes
+# again from scratch. The second balances again from the new routes.
+#
+# The third and fourth repair slew and timing on placement parasitics. On
+# read parasitics the resizer drops those of every net it touches, and a
+# repair that read -17.7 ps of setup read -143 ps once the same parasitics
+# were read again. Each ends with a global route from scratch. After the
+# third, the global routes still read 783 slew misses and -262 ps of setup
+# where placement parasitics read 14 and -12.9 ps, since routed nets run
+# longer than their Steiner trees (up to 50.1 fF of wire on a net of
+# 152.9 um, 0.33 fF/um against the platform's 0.173). With the signal wire
+# resistance and capacitance at 1.5 times the platform's, placement
+# parasitics read 783 and -239 ps on the same database (1.3 times: 180 and
+# -124 ps; 1.7 times: 2,538 and -364 ps), so the fourth round repairs at
+# 1.5 times.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -19,14 +31,27 @@ source $::env(COMMON_FLOW_DIR)/rebalance.tcl
 source $::env(COMMON_FLOW_DIR)/port_buffers.tcl
 
 set block [ord::get_db_block]
+set round $::env(GRT_REPAIR_ROUND)
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_$corner.spef
+if {$round < 3} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_$corner.spef
+    }
+} else {
+    if {$round == 4} {
+        set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+        if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> resistance capacitance]} {
+            error "grt_repair: no signal wire RC in the platform's setRC.tcl"
+        }
+        close $rc_file
+        set_wire_rc -signal -resistance [expr {1.5 * $resistance}] -capacitance [expr {1.5 * $capacitance}]
+    }
+    estimate_parasitics -placement
 }
 
 proc grt_repair_report {label} {
@@ -40,23 +65,24 @@ grt_repair_report before
 # Port buffers and clock balance
 # ----------------------------------------------------------------------------
 
-set round $::env(GRT_REPAIR_ROUND)
 if {$round == 1} {
     puts "grt_repair: [buffer_bare_ports $block BUFx4_ASAP7_75t_R] ports buffered"
 }
-lassign [balance_adjust $block $::env(SLOW_LIB_FILES) 50 30.0 clkbuf_balance $round] added removed moved
-puts "grt_repair: balance round $round, $added buffers added, $removed removed, $moved units moved"
-puts "grt_repair: [balance_drop_unloaded $block] buffers without a load removed"
-balance_report $block $::env(SLOW_LIB_FILES) clkbuf_balance
+if {$round < 3} {
+    lassign [balance_adjust $block $::env(SLOW_LIB_FILES) 75 30.0 clkbuf_balance $round 1 1e9] added removed moved
+    puts "grt_repair: balance round $round, $added buffers added, $removed removed"
+    puts "grt_repair: [balance_drop_unloaded $block] buffers without a load removed"
+    balance_report $block $::env(SLOW_LIB_FILES) clkbuf_balance
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$round == 2} {
-    repair_design_helper
+if {$round >= 3} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
     grt_repair_report design
-    repair_timing_helper
+    repair_timing -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
     grt_repair_report timing
 }
 
@@ -70,8 +96,10 @@ check_placement
 # Global route again
 # ----------------------------------------------------------------------------
 
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+if {$round != 2} {
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -8,6 +8,11 @@ source $::env(TOP_FLOW_DIR)/restitch.tcl
 estimate_parasitics -placement
 repair_design_helper
 
+# Wide leaves, up to 76 um from their buffer, broke the clock slew limit.
+source $::env(COMMON_FLOW_DIR)/leaves.tcl
+leaves_split [ord::get_db_block] 30.0 15.0
+estimate_parasitics -placement
+
 # Clock gates, lanes and free leaves arrived up to 200 ps apart after
 # routing. Each that comes before the 75th percentile of the register
 # arrivals gets a chain of buffers ahead of it.

@@ -86,13 +86,15 @@ proc balance_units {block block_latency clock} {
             continue
         }
 
-        # A free leaf counts only when it drives registers alone.
+        # A free leaf counts only when it drives registers alone. The tree's
+        # dummy loads, whose outputs have no net, don't count.
         set driver [balance_driver $net]
         if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} continue
         set mixed 0
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
             set load_inst [$load getInst]
+            if {[balance_dummy $load_inst]} continue
             if {[[$load getMTerm] getName] ni {CLK clk} || [$load_inst findITerm GCLK] ne "NULL"
                 || [dict exists $block_latency [[$load_inst getMaster] getName]]} {
                 set mixed 1
@@ -103,6 +105,15 @@ proc balance_units {block block_latency clock} {
         }
     }
     return $units
+}
+
+proc balance_dummy {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return [expr {![$inst isBlock]}]
 }
 
 proc balance_mean {values} {

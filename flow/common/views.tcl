@@ -36,20 +36,54 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 write_timing_model $::env(VIEW_LIB)
 
-# The top's tree builder balances a block by its clock tree path, and the
-# model gives the earliest and the latest register, 260 ps apart in the lane.
-# The port budgets count from the mean arrival over the lane's registers, so
-# both paths are set to that mean, which the top's registers must then meet.
-# Before the clock tree one bare net reaches every register, and the model
-# gives its delay, several ns, as the clock tree path. There the data arcs
-# count from an ideal clock, so the path is set to zero.
+# The top's tree builder and its balance count a block by its clock tree
+# path, and the model gives the earliest and the latest register, 260 ps
+# apart in the lane. What the top must meet is the lane's port registers,
+# which launch or capture through a pin other than the clock and scan
+# pins, so both paths are set to their mean late arrival. They came 20 to
+# 30 ps after the mean over all the lane's registers. Before the clock tree
+# one bare net reaches every register, and the model gives its delay,
+# several ns, as the clock tree path. There the data arcs count from an
+# ideal clock, so the path is set to zero.
 if {[llength [all_clocks]] != 1} {
     error "views: expected one clock, found [llength [all_clocks]]"
 }
-if {$ideal_clock} {
-    set latency 0.0
-} else {
-    set latency [format %.3f [mean_clock_arrival [get_full_name [all_clocks]]]]
+set latency 0.0
+if {!$ideal_clock} {
+    set all_mean [mean_clock_arrival [get_full_name [all_clocks]]]
+    set excluded {scan_en test_mode scan_in scan_out}
+    set inputs {}
+    set outputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[regsub {\[[0-9]+\]$} [get_full_name $port] {}] ni $excluded} {
+            lappend inputs $port
+        }
+    }
+    foreach port [all_outputs] {
+        if {[regsub {\[[0-9]+\]$} [get_full_name $port] {}] ni $excluded} {
+            lappend outputs $port
+        }
+    }
+    set port_registers [concat \
+        [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
+    set sum 0.0
+    set count 0
+    foreach cell [lsort -unique $port_registers] {
+        if {[string match fakeram* [get_property $cell ref_name]]} continue
+        set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+        if {[llength $pin] != 1} continue
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "" || $path eq "NULL"} continue
+        set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "views: no port register with a clock arrival"
+    }
+    set latency [format %.3f [expr {$sum / $count}]]
+    puts [format "views: %d port registers, mean late arrival %s, all registers %.3f" \
+              $count $latency $all_mean]
 }
 
 set file [open $::env(VIEW_LIB)]
