@@ -245,6 +245,55 @@ and lanes included, and utilization is taken over the core.
      - 108,313
      - 59%
 
+   * - lane-eco-1
+     - 9462b08
+     - bpe_lane
+     - Repair round on the routed lane and a full detailed route, 0
+       violations; extracted after the round
+     - -10.7
+     - n/a
+     - +5.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-cts-9
+     - 9462b08
+     - bpe_top
+     - Clock tree with ICGx5 gates and split leaves; tree-stage figures
+       not read, the balance set 350 chain buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-9
+     - 9462b08
+     - bpe_top
+     - Global route, two balance rounds, two repair rounds on placement
+       parasitics; figures from the final global routes' SPEF
+     - -131.6
+     - n/a
+     - -161.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+
+   * - top-route-4
+     - 9462b08
+     - bpe_top
+     - Detailed route (94 min, 14 threads) and final stage, flow's report
+     - -125.6
+     - -8,467
+     - -167.1
+     - 0
+     - 0
+     - 109,134
+     - 59%
+
 2. Records
 ==========
 
@@ -276,3 +325,7 @@ The runs that decided something have a record of their own.
      - The clock balance and repair on global routes, the kept slice
        registers, the band rows, the lane's repair round, and this
        pass's sign-off
+   * - ``fourth_pass.rst``
+     - The lane's repair round in the final stage, the top's clock gates
+       and wide leaves, the repair model on global routes, and the traces
+       of the top's IR drop and register differences

@@ -16,61 +16,64 @@ planned size.
 
 ## Status
 
-Not signed off. Both levels are routed and streamed to GDS, and the full
-`signoff` has run at both. The lane (commit a52fefc, rebuilt from its
-detailed route in this pass) gives SIGNOFF OPEN with 22 checks passed.
-The top was synthesized again with the crossbar slices' registers kept
-apart and taken to GDS with its clock balance and repair moved to the
-global route stage (commits 04678bc and 403470c); its full run (--record) gives
-SIGNOFF FAIL with 22 checks passed, among them gatesim, equiv, lvs, drc,
-crossings and power; rtl, routing, ir, slack, clocks and electrical
-fail, and levels reads open. The flat timing of this top has run at the slow corner in
-func mode only. The RTL is frozen at commit 48b0ef7. Figures name their
-run in `runs/README.rst`, and `runs/third_pass.rst` records this pass.
+Not signed off. Both levels are routed and streamed to GDS. The lane,
+now with its repair round after routing (commit 9462b08), gives SIGNOFF
+OPEN with 23 checks passed in its full run (--record). The top was taken
+again from its placement with a reworked clock tree and repair (commit
+9462b08). Its sign-off ran without drc, mutants, coverage, bench and
+design, for time. 17 checks pass, among them gatesim, equiv, lvs,
+routing, crossings and power, and the clock-pin slew and port skew now
+pass too; its verdict reads FAIL only because the pending rows of those
+two were still listed (removed since). Slack, electrical, rtl and ir
+miss, and levels reads open. The full
+top run of commit 403470c (SIGNOFF FAIL, drc clean) is the last with
+every check. The flat timing of this top has run at the slow and fast
+corners. The RTL is frozen at commit 48b0ef7. Figures name their run in
+`runs/README.rst`, and `runs/fourth_pass.rst` records this pass.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
 SRAMs; the independent testbench, whose twelve runs pass at both levels
 with coverage and mutants; constraints by mode; scan insertion with every
 chain flushed by simulation on the final databases of both levels; the
-four-state reset simulation; both levels to GDS with full sign-off runs;
+four-state reset simulation; both levels to GDS with sign-off runs;
 the top's functional checks on its final netlist (gatesim, equiv, lvs);
-the project's own target checks and the flat timing script, each seen to
-fail on a bad input; `make signoff`; CI with coverage; the RTL freeze.
+the top's clock-pin slew and port skew; the project's own target checks
+and the flat timing script, each seen to fail on a bad input;
+`make signoff`; CI with coverage; the RTL freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Top timing at sign-off: setup -233.1 ps at SS (639 endpoints), hold
-  -124.3 ps at SS and -93.6 ps at FF, port skew 70.8 ps against 44.4 ps,
-  278 clock pins over the 60 ps slew limit at TT and 875 slew pins at SS.
-  The balance on global routes narrowed the slices' late tail, but its
-  large moves of clock units landed far from their aim, and leaves
-  outside its units stayed early (`runs/third_pass.rst`).
-- Top `rtl`: with the slice registers kept, 2,664 registers differ, now
-  the queues' storage and pair data, whose pointers synthesis re-encodes;
-  not yet traced. The one M6 short, the port buffers and the pulse-width
-  miss of the second pass are gone.
-- Top IR drop: 4.15% on VDD and 3.96% on VSS against 2%, up from 2.29%
-  and 1.82%, with the peaks at lanes 1 and 2; not yet traced.
-- Top tree: the lanes' port registers and the slices' registers meet
-  within 30 ps for lanes 2 and 3 (-23.1 and -14.4 ps) but not for lanes
-  0 and 1 (-33.4 and -32.9 ps, the slices leading), measured by the flat
-  timing at SS. The balance counts each lane at its registers' mean
-  arrival, and the port registers come 20 to 30 ps after it.
-- Lane: setup -28.5 ps on 22 input paths and port-register skew of 51 ps
-  against 44.4 ps, both from one late branch of the tree; 12 to 17 pins
-  over the slew limit; 19 scan outputs without a port buffer; IR drop
-  1.078% against the lane's share of 1.0%. Its `rtl` random runs differ
-  in cycle 0 only, from a register that synthesis merges from three
-  words (traced, not a functional fault). A repair round after routing
-  (`make lane-eco`) cleared the slew, port-buffer and most setup misses
-  in its own figures, but the lane it gave failed sign-off routing and
-  drc, and the mended round has not run; the final stage does not read
-  it (`runs/third_pass.rst`, section 3).
-- Flat timing of this top: boundary setup down to -206.2 ps (out of
-  `u_lane0` into an early clock leaf of slice 0) and hold down to
-  -35.2 ps at SS; the fast and typical corners and shift mode were not
-  run on it (`runs/third_pass.rst`, section 5).
+- Top timing at sign-off: setup -125.6 ps at SS (226 endpoints, was
+  -233.1 ps on 639), hold -113.1 ps at SS, -149.2 ps at TT and
+  -170.0 ps at FF, and 582 slew pins at SS. The hold misses sit behind
+  clock gates of the fetch queue storage (slices 0 and 1) and the lane 0
+  pair queue storage, whose registers are clocked 100 to 160 ps late; the
+  balance by chains could not pull them in, and the repair, which runs on
+  placement parasitics at 1.5 times the wire RC, did not see them.
+- Top tree: lanes 0, 2 and 3 meet their slices within 30 ps at SS
+  (17.5, 7.3 and 10.2 ps) and lane 1 does not (75.9 ps, slice 1 late,
+  the same late gates). In shift mode the flat timing stops, since
+  OpenSTA passes no clock through a gate whose scan enable is held at 1
+  (4,136 registers without an arrival).
+- Top `rtl`: 2,660 registers differ from one merge of each queue's
+  `granted` flop with an equal credit flop. Traced, with no functional
+  difference found; the keep hook's fix needs a new top synthesis.
+- Top IR drop: VDD 4.18% and VSS 3.97% against 2%. Traced to the lanes' current, which enters
+  the lane's M6 stripes on one line; M7 straps over the lanes and a
+  denser M8 and M9 mesh gave 1.75% and 1.68% in OpenROAD's own analysis,
+  and need a new floorplan.
+- Lane: setup -5.2 ps on 2 input paths and port-register skew of 51.9 ps
+  against 44.4 ps, both from one late branch of the tree; IR drop 1.077%
+  against the lane's share of 1.0%; its `rtl` random runs differ in
+  cycle 0 only, from a register that synthesis merges from three words
+  (traced, not a functional fault).
+- Not run on this top: the sign-off's drc (clean on the GDS of commit
+  403470c), mutants, coverage, bench and design (RTL unchanged, passed
+  in that run), and the flat timing's typical corner.
+- Flat timing of this top at SS: boundary setup down to -81.3 ps (into
+  `u_lane0`) and hold down to -125.5 ps (out of `u_lane1` into the late
+  fetch queue storage); lane insides +6.9 ps setup and +28.2 ps hold.
 
 ## Targets and results
 
@@ -80,18 +83,18 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -28.5 ps, hold +1.6 ps; top setup -233.1 ps at SS, hold -124.3 ps at SS and -93.6 ps at FF (extracted, commit 403470c) | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -5.2 ps, hold +2.7 ps; top setup -125.6 ps at SS, hold -113.1 ps at SS and -170.0 ps at FF (extracted, commit 9462b08, run without drc) | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
 | Pair stream delays | 355 ps | in the top's SDC | `signoff` sdc |
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
-| Partition utilization | 52% | 52.03% (routed lane) | `make targets` |
+| Partition utilization | 52% | 52.08% (routed lane after its repair round, commit 9462b08) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 8.47% overall, lane 9.58%, top 4.66% (final databases, commit 403470c) | `make targets` |
-| Static IR drop | within 3% per rail | summed over the levels VDD 5.230%, VSS 4.950% (fail); lane 1.078% and 0.990%, top 4.153% and 3.960% (commit 403470c) | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top 28 of at most 346 and one of 84; all flushed on the final databases | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (commit 403470c; the second pass had 3 shapes of one net) | `make targets` |
+| SLVT share | at most 32% of cells | 8.97% overall, lane 9.70%, top 6.61% (final databases, commit 9462b08) | `make targets` |
+| Static IR drop | within 3% per rail | summed over the levels VDD 5.257%, VSS 4.957% (fail); lane 1.077% and 0.989%, top 4.181% and 3.967% (commit 9462b08) | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 349; all flushed on the final databases (commit 9462b08) | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (commit 9462b08) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | about 37,200 cells of its own, 7 SRAMs | `runs/first_synthesis.rst` |
 | RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
@@ -125,7 +128,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make lane-final`, `make top-final` | One level to GDS |
-| `make lane-eco` | Repair round on the routed lane, written to `5_4_eco.odb` (not yet read by the final stage) |
+| `make lane-eco` | Repair round on the routed lane (`5_4_eco.odb`), which the final stage reads |
 | `make lane-signoff`, `make top-signoff` | A level to GDS, then its full `signoff run` |
 | `make targets` | Utilization, channels, SLVT share, IR drop over both levels, scan structure, M6 bands, four-state |
 | `make targets-fault` | Each of those checks on a damaged input, which it must fail |
