@@ -138,722 +138,722 @@ workload = "test=workload,seed=1"
 # the lines between the markers
 # bumps begin
 sources.VDD = [
-  ["M9", 32.000, 19.000],
-  ["M9", 32.000, 22.000],
-  ["M9", 32.000, 25.000],
-  ["M9", 32.000, 28.000],
-  ["M9", 32.000, 31.000],
-  ["M9", 82.000, 19.000],
-  ["M9", 82.000, 22.000],
-  ["M9", 82.000, 25.000],
-  ["M9", 82.000, 28.000],
-  ["M9", 82.000, 31.000],
-  ["M9", 132.000, 19.000],
-  ["M9", 132.000, 22.000],
-  ["M9", 132.000, 25.000],
-  ["M9", 132.000, 28.000],
-  ["M9", 132.000, 31.000],
-  ["M9", 182.000, 19.000],
-  ["M9", 182.000, 22.000],
-  ["M9", 182.000, 25.000],
-  ["M9", 182.000, 28.000],
-  ["M9", 182.000, 31.000],
-  ["M9", 232.000, 19.000],
-  ["M9", 232.000, 22.000],
-  ["M9", 232.000, 25.000],
-  ["M9", 232.000, 28.000],
-  ["M9", 232.000, 31.000],
-  ["M9", 282.000, 19.000],
-  ["M9", 282.000, 22.000],
-  ["M9", 282.000, 25.000],
-  ["M9", 282.000, 28.000],
-  ["M9", 282.000, 31.000],
-  ["M9", 332.000, 19.000],
-  ["M9", 332.000, 22.000],
-  ["M9", 332.000, 25.000],
-  ["M9", 332.000, 28.000],
-  ["M9", 332.000, 31.000],
-  ["M9", 382.000, 19.000],
-  ["M9", 382.000, 22.000],
-  ["M9", 382.000, 25.000],
-  ["M9", 382.000, 28.000],
-  ["M9", 382.000, 31.000],
-  ["M9", 432.000, 19.000],
-  ["M9", 432.000, 22.000],
-  ["M9", 432.000, 25.000],
-  ["M9", 432.000, 28.000],
-  ["M9", 432.000, 31.000],
-  ["M9", 482.000, 19.000],
-  ["M9", 482.000, 22.000],
-  ["M9", 482.000, 25.000],
-  ["M9", 482.000, 28.000],
-  ["M9", 482.000, 31.000],
-  ["M9", 32.000, 69.000],
-  ["M9", 32.000, 72.000],
-  ["M9", 32.000, 75.000],
-  ["M9", 32.000, 78.000],
-  ["M9", 32.000, 81.000],
-  ["M9", 82.000, 69.000],
-  ["M9", 82.000, 72.000],
-  ["M9", 82.000, 75.000],
-  ["M9", 82.000, 78.000],
-  ["M9", 82.000, 81.000],
-  ["M9", 132.000, 69.000],
-  ["M9", 132.000, 72.000],
-  ["M9", 132.000, 75.000],
-  ["M9", 132.000, 78.000],
-  ["M9", 132.000, 81.000],
-  ["M9", 182.000, 69.000],
-  ["M9", 182.000, 72.000],
-  ["M9", 182.000, 75.000],
-  ["M9", 182.000, 78.000],
-  ["M9", 182.000, 81.000],
-  ["M9", 232.000, 69.000],
-  ["M9", 232.000, 72.000],
-  ["M9", 232.000, 75.000],
-  ["M9", 232.000, 78.000],
-  ["M9", 232.000, 81.000],
-  ["M9", 282.000, 69.000],
-  ["M9", 282.000, 72.000],
-  ["M9", 282.000, 75.000],
-  ["M9", 282.000, 78.000],
-  ["M9", 282.000, 81.000],
-  ["M9", 332.000, 69.000],
-  ["M9", 332.000, 72.000],
-  ["M9", 332.000, 75.000],
-  ["M9", 332.000, 78.000],
-  ["M9", 332.000, 81.000],
-  ["M9", 382.000, 69.000],
-  ["M9", 382.000, 72.000],
-  ["M9", 382.000, 75.000],
-  ["M9", 382.000, 78.000],
-  ["M9", 382.000, 81.000],
-  ["M9", 432.000, 69.000],
-  ["M9", 432.000, 72.000],
-  ["M9", 432.000, 75.000],
-  ["M9", 432.000, 78.000],
-  ["M9", 432.000, 81.000],
-  ["M9", 482.000, 69.000],
-  ["M9", 482.000, 72.000],
-  ["M9", 482.000, 75.000],
-  ["M9", 482.000, 78.000],
-  ["M9", 482.000, 81.000],
-  ["M9", 32.000, 119.000],
-  ["M9", 32.000, 122.000],
-  ["M9", 32.000, 125.000],
-  ["M9", 32.000, 128.000],
-  ["M9", 32.000, 131.000],
-  ["M9", 82.000, 119.000],
-  ["M9", 82.000, 122.000],
-  ["M9", 82.000, 125.000],
-  ["M9", 82.000, 128.000],
-  ["M9", 82.000, 131.000],
-  ["M9", 132.000, 119.000],
-  ["M9", 132.000, 122.000],
-  ["M9", 132.000, 125.000],
-  ["M9", 132.000, 128.000],
-  ["M9", 132.000, 131.000],
-  ["M9", 182.000, 119.000],
-  ["M9", 182.000, 122.000],
-  ["M9", 182.000, 125.000],
-  ["M9", 182.000, 128.000],
-  ["M9", 182.000, 131.000],
-  ["M9", 232.000, 119.000],
-  ["M9", 232.000, 122.000],
-  ["M9", 232.000, 125.000],
-  ["M9", 232.000, 128.000],
-  ["M9", 232.000, 131.000],
-  ["M9", 282.000, 119.000],
-  ["M9", 282.000, 122.000],
-  ["M9", 282.000, 125.000],
-  ["M9", 282.000, 128.000],
-  ["M9", 282.000, 131.000],
-  ["M9", 332.000, 119.000],
-  ["M9", 332.000, 122.000],
-  ["M9", 332.000, 125.000],
-  ["M9", 332.000, 128.000],
-  ["M9", 332.000, 131.000],
-  ["M9", 382.000, 119.000],
-  ["M9", 382.000, 122.000],
-  ["M9", 382.000, 125.000],
-  ["M9", 382.000, 128.000],
-  ["M9", 382.000, 131.000],
-  ["M9", 432.000, 119.000],
-  ["M9", 432.000, 122.000],
-  ["M9", 432.000, 125.000],
-  ["M9", 432.000, 128.000],
-  ["M9", 432.000, 131.000],
-  ["M9", 482.000, 119.000],
-  ["M9", 482.000, 122.000],
-  ["M9", 482.000, 125.000],
-  ["M9", 482.000, 128.000],
-  ["M9", 482.000, 131.000],
-  ["M9", 32.000, 169.000],
-  ["M9", 32.000, 172.000],
-  ["M9", 32.000, 175.000],
-  ["M9", 32.000, 178.000],
-  ["M9", 32.000, 181.000],
-  ["M9", 82.000, 169.000],
-  ["M9", 82.000, 172.000],
-  ["M9", 82.000, 175.000],
-  ["M9", 82.000, 178.000],
-  ["M9", 82.000, 181.000],
-  ["M9", 132.000, 169.000],
-  ["M9", 132.000, 172.000],
-  ["M9", 132.000, 175.000],
-  ["M9", 132.000, 178.000],
-  ["M9", 132.000, 181.000],
-  ["M9", 182.000, 169.000],
-  ["M9", 182.000, 172.000],
-  ["M9", 182.000, 175.000],
-  ["M9", 182.000, 178.000],
-  ["M9", 182.000, 181.000],
-  ["M9", 232.000, 169.000],
-  ["M9", 232.000, 172.000],
-  ["M9", 232.000, 175.000],
-  ["M9", 232.000, 178.000],
-  ["M9", 232.000, 181.000],
-  ["M9", 282.000, 169.000],
-  ["M9", 282.000, 172.000],
-  ["M9", 282.000, 175.000],
-  ["M9", 282.000, 178.000],
-  ["M9", 282.000, 181.000],
-  ["M9", 332.000, 169.000],
-  ["M9", 332.000, 172.000],
-  ["M9", 332.000, 175.000],
-  ["M9", 332.000, 178.000],
-  ["M9", 332.000, 181.000],
-  ["M9", 382.000, 169.000],
-  ["M9", 382.000, 172.000],
-  ["M9", 382.000, 175.000],
-  ["M9", 382.000, 178.000],
-  ["M9", 382.000, 181.000],
-  ["M9", 432.000, 169.000],
-  ["M9", 432.000, 172.000],
-  ["M9", 432.000, 175.000],
-  ["M9", 432.000, 178.000],
-  ["M9", 432.000, 181.000],
-  ["M9", 482.000, 169.000],
-  ["M9", 482.000, 172.000],
-  ["M9", 482.000, 175.000],
-  ["M9", 482.000, 178.000],
-  ["M9", 482.000, 181.000],
-  ["M9", 32.000, 219.000],
-  ["M9", 32.000, 222.000],
-  ["M9", 32.000, 225.000],
-  ["M9", 32.000, 228.000],
-  ["M9", 32.000, 231.000],
-  ["M9", 82.000, 219.000],
-  ["M9", 82.000, 222.000],
-  ["M9", 82.000, 225.000],
-  ["M9", 82.000, 228.000],
-  ["M9", 82.000, 231.000],
-  ["M9", 132.000, 219.000],
-  ["M9", 132.000, 222.000],
-  ["M9", 132.000, 225.000],
-  ["M9", 132.000, 228.000],
-  ["M9", 132.000, 231.000],
-  ["M9", 182.000, 219.000],
-  ["M9", 182.000, 222.000],
-  ["M9", 182.000, 225.000],
-  ["M9", 182.000, 228.000],
-  ["M9", 182.000, 231.000],
-  ["M9", 232.000, 219.000],
-  ["M9", 232.000, 222.000],
-  ["M9", 232.000, 225.000],
-  ["M9", 232.000, 228.000],
-  ["M9", 232.000, 231.000],
-  ["M9", 282.000, 219.000],
-  ["M9", 282.000, 222.000],
-  ["M9", 282.000, 225.000],
-  ["M9", 282.000, 228.000],
-  ["M9", 282.000, 231.000],
-  ["M9", 332.000, 219.000],
-  ["M9", 332.000, 222.000],
-  ["M9", 332.000, 225.000],
-  ["M9", 332.000, 228.000],
-  ["M9", 332.000, 231.000],
-  ["M9", 382.000, 219.000],
-  ["M9", 382.000, 222.000],
-  ["M9", 382.000, 225.000],
-  ["M9", 382.000, 228.000],
-  ["M9", 382.000, 231.000],
-  ["M9", 432.000, 219.000],
-  ["M9", 432.000, 222.000],
-  ["M9", 432.000, 225.000],
-  ["M9", 432.000, 228.000],
-  ["M9", 432.000, 231.000],
-  ["M9", 482.000, 219.000],
-  ["M9", 482.000, 222.000],
-  ["M9", 482.000, 225.000],
-  ["M9", 482.000, 228.000],
-  ["M9", 482.000, 231.000],
-  ["M9", 32.000, 269.000],
-  ["M9", 32.000, 272.000],
-  ["M9", 32.000, 275.000],
-  ["M9", 32.000, 278.000],
-  ["M9", 32.000, 281.000],
-  ["M9", 82.000, 269.000],
-  ["M9", 82.000, 272.000],
-  ["M9", 82.000, 275.000],
-  ["M9", 82.000, 278.000],
-  ["M9", 82.000, 281.000],
-  ["M9", 132.000, 269.000],
-  ["M9", 132.000, 272.000],
-  ["M9", 132.000, 275.000],
-  ["M9", 132.000, 278.000],
-  ["M9", 132.000, 281.000],
-  ["M9", 182.000, 269.000],
-  ["M9", 182.000, 272.000],
-  ["M9", 182.000, 275.000],
-  ["M9", 182.000, 278.000],
-  ["M9", 182.000, 281.000],
-  ["M9", 232.000, 269.000],
-  ["M9", 232.000, 272.000],
-  ["M9", 232.000, 275.000],
-  ["M9", 232.000, 278.000],
-  ["M9", 232.000, 281.000],
-  ["M9", 282.000, 269.000],
-  ["M9", 282.000, 272.000],
-  ["M9", 282.000, 275.000],
-  ["M9", 282.000, 278.000],
-  ["M9", 282.000, 281.000],
-  ["M9", 332.000, 269.000],
-  ["M9", 332.000, 272.000],
-  ["M9", 332.000, 275.000],
-  ["M9", 332.000, 278.000],
-  ["M9", 332.000, 281.000],
-  ["M9", 382.000, 269.000],
-  ["M9", 382.000, 272.000],
-  ["M9", 382.000, 275.000],
-  ["M9", 382.000, 278.000],
-  ["M9", 382.000, 281.000],
-  ["M9", 432.000, 269.000],
-  ["M9", 432.000, 272.000],
-  ["M9", 432.000, 275.000],
-  ["M9", 432.000, 278.000],
-  ["M9", 432.000, 281.000],
-  ["M9", 482.000, 269.000],
-  ["M9", 482.000, 272.000],
-  ["M9", 482.000, 275.000],
-  ["M9", 482.000, 278.000],
-  ["M9", 482.000, 281.000],
-  ["M9", 32.000, 319.000],
-  ["M9", 32.000, 322.000],
-  ["M9", 32.000, 325.000],
-  ["M9", 32.000, 328.000],
-  ["M9", 32.000, 331.000],
-  ["M9", 82.000, 319.000],
-  ["M9", 82.000, 322.000],
-  ["M9", 82.000, 325.000],
-  ["M9", 82.000, 328.000],
-  ["M9", 82.000, 331.000],
-  ["M9", 132.000, 319.000],
-  ["M9", 132.000, 322.000],
-  ["M9", 132.000, 325.000],
-  ["M9", 132.000, 328.000],
-  ["M9", 132.000, 331.000],
-  ["M9", 182.000, 319.000],
-  ["M9", 182.000, 322.000],
-  ["M9", 182.000, 325.000],
-  ["M9", 182.000, 328.000],
-  ["M9", 182.000, 331.000],
-  ["M9", 232.000, 319.000],
-  ["M9", 232.000, 322.000],
-  ["M9", 232.000, 325.000],
-  ["M9", 232.000, 328.000],
-  ["M9", 232.000, 331.000],
-  ["M9", 282.000, 319.000],
-  ["M9", 282.000, 322.000],
-  ["M9", 282.000, 325.000],
-  ["M9", 282.000, 328.000],
-  ["M9", 282.000, 331.000],
-  ["M9", 332.000, 319.000],
-  ["M9", 332.000, 322.000],
-  ["M9", 332.000, 325.000],
-  ["M9", 332.000, 328.000],
-  ["M9", 332.000, 331.000],
-  ["M9", 382.000, 319.000],
-  ["M9", 382.000, 322.000],
-  ["M9", 382.000, 325.000],
-  ["M9", 382.000, 328.000],
-  ["M9", 382.000, 331.000],
-  ["M9", 432.000, 319.000],
-  ["M9", 432.000, 322.000],
-  ["M9", 432.000, 325.000],
-  ["M9", 432.000, 328.000],
-  ["M9", 432.000, 331.000],
-  ["M9", 482.000, 319.000],
-  ["M9", 482.000, 322.000],
-  ["M9", 482.000, 325.000],
-  ["M9", 482.000, 328.000],
-  ["M9", 482.000, 331.000],
-  ["M9", 32.000, 369.000],
-  ["M9", 32.000, 372.000],
-  ["M9", 32.000, 375.000],
-  ["M9", 32.000, 378.000],
-  ["M9", 32.000, 381.000],
-  ["M9", 82.000, 369.000],
-  ["M9", 82.000, 372.000],
-  ["M9", 82.000, 375.000],
-  ["M9", 82.000, 378.000],
-  ["M9", 82.000, 381.000],
-  ["M9", 132.000, 369.000],
-  ["M9", 132.000, 372.000],
-  ["M9", 132.000, 375.000],
-  ["M9", 132.000, 378.000],
-  ["M9", 132.000, 381.000],
-  ["M9", 182.000, 369.000],
-  ["M9", 182.000, 372.000],
-  ["M9", 182.000, 375.000],
-  ["M9", 182.000, 378.000],
-  ["M9", 182.000, 381.000],
-  ["M9", 232.000, 369.000],
-  ["M9", 232.000, 372.000],
-  ["M9", 232.000, 375.000],
-  ["M9", 232.000, 378.000],
-  ["M9", 232.000, 381.000],
-  ["M9", 282.000, 369.000],
-  ["M9", 282.000, 372.000],
-  ["M9", 282.000, 375.000],
-  ["M9", 282.000, 378.000],
-  ["M9", 282.000, 381.000],
-  ["M9", 332.000, 369.000],
-  ["M9", 332.000, 372.000],
-  ["M9", 332.000, 375.000],
-  ["M9", 332.000, 378.000],
-  ["M9", 332.000, 381.000],
-  ["M9", 382.000, 369.000],
-  ["M9", 382.000, 372.000],
-  ["M9", 382.000, 375.000],
-  ["M9", 382.000, 378.000],
-  ["M9", 382.000, 381.000],
-  ["M9", 432.000, 369.000],
-  ["M9", 432.000, 372.000],
-  ["M9", 432.000, 375.000],
-  ["M9", 432.000, 378.000],
-  ["M9", 432.000, 381.000],
-  ["M9", 482.000, 369.000],
-  ["M9", 482.000, 372.000],
-  ["M9", 482.000, 375.000],
-  ["M9", 482.000, 378.000],
-  ["M9", 482.000, 381.000]
+  ["M9", 23.800, 19.000],
+  ["M9", 23.800, 22.000],
+  ["M9", 23.800, 25.000],
+  ["M9", 23.800, 28.000],
+  ["M9", 23.800, 31.000],
+  ["M9", 73.800, 19.000],
+  ["M9", 73.800, 22.000],
+  ["M9", 73.800, 25.000],
+  ["M9", 73.800, 28.000],
+  ["M9", 73.800, 31.000],
+  ["M9", 123.800, 19.000],
+  ["M9", 123.800, 22.000],
+  ["M9", 123.800, 25.000],
+  ["M9", 123.800, 28.000],
+  ["M9", 123.800, 31.000],
+  ["M9", 173.800, 19.000],
+  ["M9", 173.800, 22.000],
+  ["M9", 173.800, 25.000],
+  ["M9", 173.800, 28.000],
+  ["M9", 173.800, 31.000],
+  ["M9", 223.800, 19.000],
+  ["M9", 223.800, 22.000],
+  ["M9", 223.800, 25.000],
+  ["M9", 223.800, 28.000],
+  ["M9", 223.800, 31.000],
+  ["M9", 273.800, 19.000],
+  ["M9", 273.800, 22.000],
+  ["M9", 273.800, 25.000],
+  ["M9", 273.800, 28.000],
+  ["M9", 273.800, 31.000],
+  ["M9", 323.800, 19.000],
+  ["M9", 323.800, 22.000],
+  ["M9", 323.800, 25.000],
+  ["M9", 323.800, 28.000],
+  ["M9", 323.800, 31.000],
+  ["M9", 373.800, 19.000],
+  ["M9", 373.800, 22.000],
+  ["M9", 373.800, 25.000],
+  ["M9", 373.800, 28.000],
+  ["M9", 373.800, 31.000],
+  ["M9", 423.800, 19.000],
+  ["M9", 423.800, 22.000],
+  ["M9", 423.800, 25.000],
+  ["M9", 423.800, 28.000],
+  ["M9", 423.800, 31.000],
+  ["M9", 473.800, 19.000],
+  ["M9", 473.800, 22.000],
+  ["M9", 473.800, 25.000],
+  ["M9", 473.800, 28.000],
+  ["M9", 473.800, 31.000],
+  ["M9", 23.800, 69.000],
+  ["M9", 23.800, 72.000],
+  ["M9", 23.800, 75.000],
+  ["M9", 23.800, 78.000],
+  ["M9", 23.800, 81.000],
+  ["M9", 73.800, 69.000],
+  ["M9", 73.800, 72.000],
+  ["M9", 73.800, 75.000],
+  ["M9", 73.800, 78.000],
+  ["M9", 73.800, 81.000],
+  ["M9", 123.800, 69.000],
+  ["M9", 123.800, 72.000],
+  ["M9", 123.800, 75.000],
+  ["M9", 123.800, 78.000],
+  ["M9", 123.800, 81.000],
+  ["M9", 173.800, 69.000],
+  ["M9", 173.800, 72.000],
+  ["M9", 173.800, 75.000],
+  ["M9", 173.800, 78.000],
+  ["M9", 173.800, 81.000],
+  ["M9", 223.800, 69.000],
+  ["M9", 223.800, 72.000],
+  ["M9", 223.800, 75.000],
+  ["M9", 223.800, 78.000],
+  ["M9", 223.800, 81.000],
+  ["M9", 273.800, 69.000],
+  ["M9", 273.800, 72.000],
+  ["M9", 273.800, 75.000],
+  ["M9", 273.800, 78.000],
+  ["M9", 273.800, 81.000],
+  ["M9", 323.800, 69.000],
+  ["M9", 323.800, 72.000],
+  ["M9", 323.800, 75.000],
+  ["M9", 323.800, 78.000],
+  ["M9", 323.800, 81.000],
+  ["M9", 373.800, 69.000],
+  ["M9", 373.800, 72.000],
+  ["M9", 373.800, 75.000],
+  ["M9", 373.800, 78.000],
+  ["M9", 373.800, 81.000],
+  ["M9", 423.800, 69.000],
+  ["M9", 423.800, 72.000],
+  ["M9", 423.800, 75.000],
+  ["M9", 423.800, 78.000],
+  ["M9", 423.800, 81.000],
+  ["M9", 473.800, 69.000],
+  ["M9", 473.800, 72.000],
+  ["M9", 473.800, 75.000],
+  ["M9", 473.800, 78.000],
+  ["M9", 473.800, 81.000],
+  ["M9", 23.800, 119.000],
+  ["M9", 23.800, 122.000],
+  ["M9", 23.800, 125.000],
+  ["M9", 23.800, 128.000],
+  ["M9", 23.800, 131.000],
+  ["M9", 73.800, 119.000],
+  ["M9", 73.800, 122.000],
+  ["M9", 73.800, 125.000],
+  ["M9", 73.800, 128.000],
+  ["M9", 73.800, 131.000],
+  ["M9", 123.800, 119.000],
+  ["M9", 123.800, 122.000],
+  ["M9", 123.800, 125.000],
+  ["M9", 123.800, 128.000],
+  ["M9", 123.800, 131.000],
+  ["M9", 173.800, 119.000],
+  ["M9", 173.800, 122.000],
+  ["M9", 173.800, 125.000],
+  ["M9", 173.800, 128.000],
+  ["M9", 173.800, 131.000],
+  ["M9", 223.800, 119.000],
+  ["M9", 223.800, 122.000],
+  ["M9", 223.800, 125.000],
+  ["M9", 223.800, 128.000],
+  ["M9", 223.800, 131.000],
+  ["M9", 273.800, 119.000],
+  ["M9", 273.800, 122.000],
+  ["M9", 273.800, 125.000],
+  ["M9", 273.800, 128.000],
+  ["M9", 273.800, 131.000],
+  ["M9", 323.800, 119.000],
+  ["M9", 323.800, 122.000],
+  ["M9", 323.800, 125.000],
+  ["M9", 323.800, 128.000],
+  ["M9", 323.800, 131.000],
+  ["M9", 373.800, 119.000],
+  ["M9", 373.800, 122.000],
+  ["M9", 373.800, 125.000],
+  ["M9", 373.800, 128.000],
+  ["M9", 373.800, 131.000],
+  ["M9", 423.800, 119.000],
+  ["M9", 423.800, 122.000],
+  ["M9", 423.800, 125.000],
+  ["M9", 423.800, 128.000],
+  ["M9", 423.800, 131.000],
+  ["M9", 473.800, 119.000],
+  ["M9", 473.800, 122.000],
+  ["M9", 473.800, 125.000],
+  ["M9", 473.800, 128.000],
+  ["M9", 473.800, 131.000],
+  ["M9", 23.800, 169.000],
+  ["M9", 23.800, 172.000],
+  ["M9", 23.800, 175.000],
+  ["M9", 23.800, 178.000],
+  ["M9", 23.800, 181.000],
+  ["M9", 73.800, 169.000],
+  ["M9", 73.800, 172.000],
+  ["M9", 73.800, 175.000],
+  ["M9", 73.800, 178.000],
+  ["M9", 73.800, 181.000],
+  ["M9", 123.800, 169.000],
+  ["M9", 123.800, 172.000],
+  ["M9", 123.800, 175.000],
+  ["M9", 123.800, 178.000],
+  ["M9", 123.800, 181.000],
+  ["M9", 173.800, 169.000],
+  ["M9", 173.800, 172.000],
+  ["M9", 173.800, 175.000],
+  ["M9", 173.800, 178.000],
+  ["M9", 173.800, 181.000],
+  ["M9", 223.800, 169.000],
+  ["M9", 223.800, 172.000],
+  ["M9", 223.800, 175.000],
+  ["M9", 223.800, 178.000],
+  ["M9", 223.800, 181.000],
+  ["M9", 273.800, 169.000],
+  ["M9", 273.800, 172.000],
+  ["M9", 273.800, 175.000],
+  ["M9", 273.800, 178.000],
+  ["M9", 273.800, 181.000],
+  ["M9", 323.800, 169.000],
+  ["M9", 323.800, 172.000],
+  ["M9", 323.800, 175.000],
+  ["M9", 323.800, 178.000],
+  ["M9", 323.800, 181.000],
+  ["M9", 373.800, 169.000],
+  ["M9", 373.800, 172.000],
+  ["M9", 373.800, 175.000],
+  ["M9", 373.800, 178.000],
+  ["M9", 373.800, 181.000],
+  ["M9", 423.800, 169.000],
+  ["M9", 423.800, 172.000],
+  ["M9", 423.800, 175.000],
+  ["M9", 423.800, 178.000],
+  ["M9", 423.800, 181.000],
+  ["M9", 473.800, 169.000],
+  ["M9", 473.800, 172.000],
+  ["M9", 473.800, 175.000],
+  ["M9", 473.800, 178.000],
+  ["M9", 473.800, 181.000],
+  ["M9", 23.800, 219.000],
+  ["M9", 23.800, 222.000],
+  ["M9", 23.800, 225.000],
+  ["M9", 23.800, 228.000],
+  ["M9", 23.800, 231.000],
+  ["M9", 73.800, 219.000],
+  ["M9", 73.800, 222.000],
+  ["M9", 73.800, 225.000],
+  ["M9", 73.800, 228.000],
+  ["M9", 73.800, 231.000],
+  ["M9", 123.800, 219.000],
+  ["M9", 123.800, 222.000],
+  ["M9", 123.800, 225.000],
+  ["M9", 123.800, 228.000],
+  ["M9", 123.800, 231.000],
+  ["M9", 173.800, 219.000],
+  ["M9", 173.800, 222.000],
+  ["M9", 173.800, 225.000],
+  ["M9", 173.800, 228.000],
+  ["M9", 173.800, 231.000],
+  ["M9", 223.800, 219.000],
+  ["M9", 223.800, 222.000],
+  ["M9", 223.800, 225.000],
+  ["M9", 223.800, 228.000],
+  ["M9", 223.800, 231.000],
+  ["M9", 273.800, 219.000],
+  ["M9", 273.800, 222.000],
+  ["M9", 273.800, 225.000],
+  ["M9", 273.800, 228.000],
+  ["M9", 273.800, 231.000],
+  ["M9", 323.800, 219.000],
+  ["M9", 323.800, 222.000],
+  ["M9", 323.800, 225.000],
+  ["M9", 323.800, 228.000],
+  ["M9", 323.800, 231.000],
+  ["M9", 373.800, 219.000],
+  ["M9", 373.800, 222.000],
+  ["M9", 373.800, 225.000],
+  ["M9", 373.800, 228.000],
+  ["M9", 373.800, 231.000],
+  ["M9", 423.800, 219.000],
+  ["M9", 423.800, 222.000],
+  ["M9", 423.800, 225.000],
+  ["M9", 423.800, 228.000],
+  ["M9", 423.800, 231.000],
+  ["M9", 473.800, 219.000],
+  ["M9", 473.800, 222.000],
+  ["M9", 473.800, 225.000],
+  ["M9", 473.800, 228.000],
+  ["M9", 473.800, 231.000],
+  ["M9", 23.800, 269.000],
+  ["M9", 23.800, 272.000],
+  ["M9", 23.800, 275.000],
+  ["M9", 23.800, 278.000],
+  ["M9", 23.800, 281.000],
+  ["M9", 73.800, 269.000],
+  ["M9", 73.800, 272.000],
+  ["M9", 73.800, 275.000],
+  ["M9", 73.800, 278.000],
+  ["M9", 73.800, 281.000],
+  ["M9", 123.800, 269.000],
+  ["M9", 123.800, 272.000],
+  ["M9", 123.800, 275.000],
+  ["M9", 123.800, 278.000],
+  ["M9", 123.800, 281.000],
+  ["M9", 173.800, 269.000],
+  ["M9", 173.800, 272.000],
+  ["M9", 173.800, 275.000],
+  ["M9", 173.800, 278.000],
+  ["M9", 173.800, 281.000],
+  ["M9", 223.800, 269.000],
+  ["M9", 223.800, 272.000],
+  ["M9", 223.800, 275.000],
+  ["M9", 223.800, 278.000],
+  ["M9", 223.800, 281.000],
+  ["M9", 273.800, 269.000],
+  ["M9", 273.800, 272.000],
+  ["M9", 273.800, 275.000],
+  ["M9", 273.800, 278.000],
+  ["M9", 273.800, 281.000],
+  ["M9", 323.800, 269.000],
+  ["M9", 323.800, 272.000],
+  ["M9", 323.800, 275.000],
+  ["M9", 323.800, 278.000],
+  ["M9", 323.800, 281.000],
+  ["M9", 373.800, 269.000],
+  ["M9", 373.800, 272.000],
+  ["M9", 373.800, 275.000],
+  ["M9", 373.800, 278.000],
+  ["M9", 373.800, 281.000],
+  ["M9", 423.800, 269.000],
+  ["M9", 423.800, 272.000],
+  ["M9", 423.800, 275.000],
+  ["M9", 423.800, 278.000],
+  ["M9", 423.800, 281.000],
+  ["M9", 473.800, 269.000],
+  ["M9", 473.800, 272.000],
+  ["M9", 473.800, 275.000],
+  ["M9", 473.800, 278.000],
+  ["M9", 473.800, 281.000],
+  ["M9", 23.800, 319.000],
+  ["M9", 23.800, 322.000],
+  ["M9", 23.800, 325.000],
+  ["M9", 23.800, 328.000],
+  ["M9", 23.800, 331.000],
+  ["M9", 73.800, 319.000],
+  ["M9", 73.800, 322.000],
+  ["M9", 73.800, 325.000],
+  ["M9", 73.800, 328.000],
+  ["M9", 73.800, 331.000],
+  ["M9", 123.800, 319.000],
+  ["M9", 123.800, 322.000],
+  ["M9", 123.800, 325.000],
+  ["M9", 123.800, 328.000],
+  ["M9", 123.800, 331.000],
+  ["M9", 173.800, 319.000],
+  ["M9", 173.800, 322.000],
+  ["M9", 173.800, 325.000],
+  ["M9", 173.800, 328.000],
+  ["M9", 173.800, 331.000],
+  ["M9", 223.800, 319.000],
+  ["M9", 223.800, 322.000],
+  ["M9", 223.800, 325.000],
+  ["M9", 223.800, 328.000],
+  ["M9", 223.800, 331.000],
+  ["M9", 273.800, 319.000],
+  ["M9", 273.800, 322.000],
+  ["M9", 273.800, 325.000],
+  ["M9", 273.800, 328.000],
+  ["M9", 273.800, 331.000],
+  ["M9", 323.800, 319.000],
+  ["M9", 323.800, 322.000],
+  ["M9", 323.800, 325.000],
+  ["M9", 323.800, 328.000],
+  ["M9", 323.800, 331.000],
+  ["M9", 373.800, 319.000],
+  ["M9", 373.800, 322.000],
+  ["M9", 373.800, 325.000],
+  ["M9", 373.800, 328.000],
+  ["M9", 373.800, 331.000],
+  ["M9", 423.800, 319.000],
+  ["M9", 423.800, 322.000],
+  ["M9", 423.800, 325.000],
+  ["M9", 423.800, 328.000],
+  ["M9", 423.800, 331.000],
+  ["M9", 473.800, 319.000],
+  ["M9", 473.800, 322.000],
+  ["M9", 473.800, 325.000],
+  ["M9", 473.800, 328.000],
+  ["M9", 473.800, 331.000],
+  ["M9", 23.800, 369.000],
+  ["M9", 23.800, 372.000],
+  ["M9", 23.800, 375.000],
+  ["M9", 23.800, 378.000],
+  ["M9", 23.800, 381.000],
+  ["M9", 73.800, 369.000],
+  ["M9", 73.800, 372.000],
+  ["M9", 73.800, 375.000],
+  ["M9", 73.800, 378.000],
+  ["M9", 73.800, 381.000],
+  ["M9", 123.800, 369.000],
+  ["M9", 123.800, 372.000],
+  ["M9", 123.800, 375.000],
+  ["M9", 123.800, 378.000],
+  ["M9", 123.800, 381.000],
+  ["M9", 173.800, 369.000],
+  ["M9", 173.800, 372.000],
+  ["M9", 173.800, 375.000],
+  ["M9", 173.800, 378.000],
+  ["M9", 173.800, 381.000],
+  ["M9", 223.800, 369.000],
+  ["M9", 223.800, 372.000],
+  ["M9", 223.800, 375.000],
+  ["M9", 223.800, 378.000],
+  ["M9", 223.800, 381.000],
+  ["M9", 273.800, 369.000],
+  ["M9", 273.800, 372.000],
+  ["M9", 273.800, 375.000],
+  ["M9", 273.800, 378.000],
+  ["M9", 273.800, 381.000],
+  ["M9", 323.800, 369.000],
+  ["M9", 323.800, 372.000],
+  ["M9", 323.800, 375.000],
+  ["M9", 323.800, 378.000],
+  ["M9", 323.800, 381.000],
+  ["M9", 373.800, 369.000],
+  ["M9", 373.800, 372.000],
+  ["M9", 373.800, 375.000],
+  ["M9", 373.800, 378.000],
+  ["M9", 373.800, 381.000],
+  ["M9", 423.800, 369.000],
+  ["M9", 423.800, 372.000],
+  ["M9", 423.800, 375.000],
+  ["M9", 423.800, 378.000],
+  ["M9", 423.800, 381.000],
+  ["M9", 473.800, 369.000],
+  ["M9", 473.800, 372.000],
+  ["M9", 473.800, 375.000],
+  ["M9", 473.800, 378.000],
+  ["M9", 473.800, 381.000]
 ]
 sources.VSS = [
-  ["M9", 55.000, 44.000],
-  ["M9", 55.000, 47.000],
-  ["M9", 55.000, 50.000],
-  ["M9", 55.000, 53.000],
-  ["M9", 55.000, 56.000],
-  ["M9", 105.000, 44.000],
-  ["M9", 105.000, 47.000],
-  ["M9", 105.000, 50.000],
-  ["M9", 105.000, 53.000],
-  ["M9", 105.000, 56.000],
-  ["M9", 155.000, 44.000],
-  ["M9", 155.000, 47.000],
-  ["M9", 155.000, 50.000],
-  ["M9", 155.000, 53.000],
-  ["M9", 155.000, 56.000],
-  ["M9", 205.000, 44.000],
-  ["M9", 205.000, 47.000],
-  ["M9", 205.000, 50.000],
-  ["M9", 205.000, 53.000],
-  ["M9", 205.000, 56.000],
-  ["M9", 255.000, 44.000],
-  ["M9", 255.000, 47.000],
-  ["M9", 255.000, 50.000],
-  ["M9", 255.000, 53.000],
-  ["M9", 255.000, 56.000],
-  ["M9", 305.000, 44.000],
-  ["M9", 305.000, 47.000],
-  ["M9", 305.000, 50.000],
-  ["M9", 305.000, 53.000],
-  ["M9", 305.000, 56.000],
-  ["M9", 355.000, 44.000],
-  ["M9", 355.000, 47.000],
-  ["M9", 355.000, 50.000],
-  ["M9", 355.000, 53.000],
-  ["M9", 355.000, 56.000],
-  ["M9", 405.000, 44.000],
-  ["M9", 405.000, 47.000],
-  ["M9", 405.000, 50.000],
-  ["M9", 405.000, 53.000],
-  ["M9", 405.000, 56.000],
-  ["M9", 455.000, 44.000],
-  ["M9", 455.000, 47.000],
-  ["M9", 455.000, 50.000],
-  ["M9", 455.000, 53.000],
-  ["M9", 455.000, 56.000],
-  ["M9", 55.000, 94.000],
-  ["M9", 55.000, 97.000],
-  ["M9", 55.000, 100.000],
-  ["M9", 55.000, 103.000],
-  ["M9", 55.000, 106.000],
-  ["M9", 105.000, 94.000],
-  ["M9", 105.000, 97.000],
-  ["M9", 105.000, 100.000],
-  ["M9", 105.000, 103.000],
-  ["M9", 105.000, 106.000],
-  ["M9", 155.000, 94.000],
-  ["M9", 155.000, 97.000],
-  ["M9", 155.000, 100.000],
-  ["M9", 155.000, 103.000],
-  ["M9", 155.000, 106.000],
-  ["M9", 205.000, 94.000],
-  ["M9", 205.000, 97.000],
-  ["M9", 205.000, 100.000],
-  ["M9", 205.000, 103.000],
-  ["M9", 205.000, 106.000],
-  ["M9", 255.000, 94.000],
-  ["M9", 255.000, 97.000],
-  ["M9", 255.000, 100.000],
-  ["M9", 255.000, 103.000],
-  ["M9", 255.000, 106.000],
-  ["M9", 305.000, 94.000],
-  ["M9", 305.000, 97.000],
-  ["M9", 305.000, 100.000],
-  ["M9", 305.000, 103.000],
-  ["M9", 305.000, 106.000],
-  ["M9", 355.000, 94.000],
-  ["M9", 355.000, 97.000],
-  ["M9", 355.000, 100.000],
-  ["M9", 355.000, 103.000],
-  ["M9", 355.000, 106.000],
-  ["M9", 405.000, 94.000],
-  ["M9", 405.000, 97.000],
-  ["M9", 405.000, 100.000],
-  ["M9", 405.000, 103.000],
-  ["M9", 405.000, 106.000],
-  ["M9", 455.000, 94.000],
-  ["M9", 455.000, 97.000],
-  ["M9", 455.000, 100.000],
-  ["M9", 455.000, 103.000],
-  ["M9", 455.000, 106.000],
-  ["M9", 55.000, 144.000],
-  ["M9", 55.000, 147.000],
-  ["M9", 55.000, 150.000],
-  ["M9", 55.000, 153.000],
-  ["M9", 55.000, 156.000],
-  ["M9", 105.000, 144.000],
-  ["M9", 105.000, 147.000],
-  ["M9", 105.000, 150.000],
-  ["M9", 105.000, 153.000],
-  ["M9", 105.000, 156.000],
-  ["M9", 155.000, 144.000],
-  ["M9", 155.000, 147.000],
-  ["M9", 155.000, 150.000],
-  ["M9", 155.000, 153.000],
-  ["M9", 155.000, 156.000],
-  ["M9", 205.000, 144.000],
-  ["M9", 205.000, 147.000],
-  ["M9", 205.000, 150.000],
-  ["M9", 205.000, 153.000],
-  ["M9", 205.000, 156.000],
-  ["M9", 255.000, 144.000],
-  ["M9", 255.000, 147.000],
-  ["M9", 255.000, 150.000],
-  ["M9", 255.000, 153.000],
-  ["M9", 255.000, 156.000],
-  ["M9", 305.000, 144.000],
-  ["M9", 305.000, 147.000],
-  ["M9", 305.000, 150.000],
-  ["M9", 305.000, 153.000],
-  ["M9", 305.000, 156.000],
-  ["M9", 355.000, 144.000],
-  ["M9", 355.000, 147.000],
-  ["M9", 355.000, 150.000],
-  ["M9", 355.000, 153.000],
-  ["M9", 355.000, 156.000],
-  ["M9", 405.000, 144.000],
-  ["M9", 405.000, 147.000],
-  ["M9", 405.000, 150.000],
-  ["M9", 405.000, 153.000],
-  ["M9", 405.000, 156.000],
-  ["M9", 455.000, 144.000],
-  ["M9", 455.000, 147.000],
-  ["M9", 455.000, 150.000],
-  ["M9", 455.000, 153.000],
-  ["M9", 455.000, 156.000],
-  ["M9", 55.000, 194.000],
-  ["M9", 55.000, 197.000],
-  ["M9", 55.000, 200.000],
-  ["M9", 55.000, 203.000],
-  ["M9", 55.000, 206.000],
-  ["M9", 105.000, 194.000],
-  ["M9", 105.000, 197.000],
-  ["M9", 105.000, 200.000],
-  ["M9", 105.000, 203.000],
-  ["M9", 105.000, 206.000],
-  ["M9", 155.000, 194.000],
-  ["M9", 155.000, 197.000],
-  ["M9", 155.000, 200.000],
-  ["M9", 155.000, 203.000],
-  ["M9", 155.000, 206.000],
-  ["M9", 205.000, 194.000],
-  ["M9", 205.000, 197.000],
-  ["M9", 205.000, 200.000],
-  ["M9", 205.000, 203.000],
-  ["M9", 205.000, 206.000],
-  ["M9", 255.000, 194.000],
-  ["M9", 255.000, 197.000],
-  ["M9", 255.000, 200.000],
-  ["M9", 255.000, 203.000],
-  ["M9", 255.000, 206.000],
-  ["M9", 305.000, 194.000],
-  ["M9", 305.000, 197.000],
-  ["M9", 305.000, 200.000],
-  ["M9", 305.000, 203.000],
-  ["M9", 305.000, 206.000],
-  ["M9", 355.000, 194.000],
-  ["M9", 355.000, 197.000],
-  ["M9", 355.000, 200.000],
-  ["M9", 355.000, 203.000],
-  ["M9", 355.000, 206.000],
-  ["M9", 405.000, 194.000],
-  ["M9", 405.000, 197.000],
-  ["M9", 405.000, 200.000],
-  ["M9", 405.000, 203.000],
-  ["M9", 405.000, 206.000],
-  ["M9", 455.000, 194.000],
-  ["M9", 455.000, 197.000],
-  ["M9", 455.000, 200.000],
-  ["M9", 455.000, 203.000],
-  ["M9", 455.000, 206.000],
-  ["M9", 55.000, 244.000],
-  ["M9", 55.000, 247.000],
-  ["M9", 55.000, 250.000],
-  ["M9", 55.000, 253.000],
-  ["M9", 55.000, 256.000],
-  ["M9", 105.000, 244.000],
-  ["M9", 105.000, 247.000],
-  ["M9", 105.000, 250.000],
-  ["M9", 105.000, 253.000],
-  ["M9", 105.000, 256.000],
-  ["M9", 155.000, 244.000],
-  ["M9", 155.000, 247.000],
-  ["M9", 155.000, 250.000],
-  ["M9", 155.000, 253.000],
-  ["M9", 155.000, 256.000],
-  ["M9", 205.000, 244.000],
-  ["M9", 205.000, 247.000],
-  ["M9", 205.000, 250.000],
-  ["M9", 205.000, 253.000],
-  ["M9", 205.000, 256.000],
-  ["M9", 255.000, 244.000],
-  ["M9", 255.000, 247.000],
-  ["M9", 255.000, 250.000],
-  ["M9", 255.000, 253.000],
-  ["M9", 255.000, 256.000],
-  ["M9", 305.000, 244.000],
-  ["M9", 305.000, 247.000],
-  ["M9", 305.000, 250.000],
-  ["M9", 305.000, 253.000],
-  ["M9", 305.000, 256.000],
-  ["M9", 355.000, 244.000],
-  ["M9", 355.000, 247.000],
-  ["M9", 355.000, 250.000],
-  ["M9", 355.000, 253.000],
-  ["M9", 355.000, 256.000],
-  ["M9", 405.000, 244.000],
-  ["M9", 405.000, 247.000],
-  ["M9", 405.000, 250.000],
-  ["M9", 405.000, 253.000],
-  ["M9", 405.000, 256.000],
-  ["M9", 455.000, 244.000],
-  ["M9", 455.000, 247.000],
-  ["M9", 455.000, 250.000],
-  ["M9", 455.000, 253.000],
-  ["M9", 455.000, 256.000],
-  ["M9", 55.000, 294.000],
-  ["M9", 55.000, 297.000],
-  ["M9", 55.000, 300.000],
-  ["M9", 55.000, 303.000],
-  ["M9", 55.000, 306.000],
-  ["M9", 105.000, 294.000],
-  ["M9", 105.000, 297.000],
-  ["M9", 105.000, 300.000],
-  ["M9", 105.000, 303.000],
-  ["M9", 105.000, 306.000],
-  ["M9", 155.000, 294.000],
-  ["M9", 155.000, 297.000],
-  ["M9", 155.000, 300.000],
-  ["M9", 155.000, 303.000],
-  ["M9", 155.000, 306.000],
-  ["M9", 205.000, 294.000],
-  ["M9", 205.000, 297.000],
-  ["M9", 205.000, 300.000],
-  ["M9", 205.000, 303.000],
-  ["M9", 205.000, 306.000],
-  ["M9", 255.000, 294.000],
-  ["M9", 255.000, 297.000],
-  ["M9", 255.000, 300.000],
-  ["M9", 255.000, 303.000],
-  ["M9", 255.000, 306.000],
-  ["M9", 305.000, 294.000],
-  ["M9", 305.000, 297.000],
-  ["M9", 305.000, 300.000],
-  ["M9", 305.000, 303.000],
-  ["M9", 305.000, 306.000],
-  ["M9", 355.000, 294.000],
-  ["M9", 355.000, 297.000],
-  ["M9", 355.000, 300.000],
-  ["M9", 355.000, 303.000],
-  ["M9", 355.000, 306.000],
-  ["M9", 405.000, 294.000],
-  ["M9", 405.000, 297.000],
-  ["M9", 405.000, 300.000],
-  ["M9", 405.000, 303.000],
-  ["M9", 405.000, 306.000],
-  ["M9", 455.000, 294.000],
-  ["M9", 455.000, 297.000],
-  ["M9", 455.000, 300.000],
-  ["M9", 455.000, 303.000],
-  ["M9", 455.000, 306.000],
-  ["M9", 55.000, 344.000],
-  ["M9", 55.000, 347.000],
-  ["M9", 55.000, 350.000],
-  ["M9", 55.000, 353.000],
-  ["M9", 55.000, 356.000],
-  ["M9", 105.000, 344.000],
-  ["M9", 105.000, 347.000],
-  ["M9", 105.000, 350.000],
-  ["M9", 105.000, 353.000],
-  ["M9", 105.000, 356.000],
-  ["M9", 155.000, 344.000],
-  ["M9", 155.000, 347.000],
-  ["M9", 155.000, 350.000],
-  ["M9", 155.000, 353.000],
-  ["M9", 155.000, 356.000],
-  ["M9", 205.000, 344.000],
-  ["M9", 205.000, 347.000],
-  ["M9", 205.000, 350.000],
-  ["M9", 205.000, 353.000],
-  ["M9", 205.000, 356.000],
-  ["M9", 255.000, 344.000],
-  ["M9", 255.000, 347.000],
-  ["M9", 255.000, 350.000],
-  ["M9", 255.000, 353.000],
-  ["M9", 255.000, 356.000],
-  ["M9", 305.000, 344.000],
-  ["M9", 305.000, 347.000],
-  ["M9", 305.000, 350.000],
-  ["M9", 305.000, 353.000],
-  ["M9", 305.000, 356.000],
-  ["M9", 355.000, 344.000],
-  ["M9", 355.000, 347.000],
-  ["M9", 355.000, 350.000],
-  ["M9", 355.000, 353.000],
-  ["M9", 355.000, 356.000],
-  ["M9", 405.000, 344.000],
-  ["M9", 405.000, 347.000],
-  ["M9", 405.000, 350.000],
-  ["M9", 405.000, 353.000],
-  ["M9", 405.000, 356.000],
-  ["M9", 455.000, 344.000],
-  ["M9", 455.000, 347.000],
-  ["M9", 455.000, 350.000],
-  ["M9", 455.000, 353.000],
-  ["M9", 455.000, 356.000]
+  ["M9", 46.800, 44.000],
+  ["M9", 46.800, 47.000],
+  ["M9", 46.800, 50.000],
+  ["M9", 46.800, 53.000],
+  ["M9", 46.800, 56.000],
+  ["M9", 96.800, 44.000],
+  ["M9", 96.800, 47.000],
+  ["M9", 96.800, 50.000],
+  ["M9", 96.800, 53.000],
+  ["M9", 96.800, 56.000],
+  ["M9", 146.800, 44.000],
+  ["M9", 146.800, 47.000],
+  ["M9", 146.800, 50.000],
+  ["M9", 146.800, 53.000],
+  ["M9", 146.800, 56.000],
+  ["M9", 196.800, 44.000],
+  ["M9", 196.800, 47.000],
+  ["M9", 196.800, 50.000],
+  ["M9", 196.800, 53.000],
+  ["M9", 196.800, 56.000],
+  ["M9", 246.800, 44.000],
+  ["M9", 246.800, 47.000],
+  ["M9", 246.800, 50.000],
+  ["M9", 246.800, 53.000],
+  ["M9", 246.800, 56.000],
+  ["M9", 296.800, 44.000],
+  ["M9", 296.800, 47.000],
+  ["M9", 296.800, 50.000],
+  ["M9", 296.800, 53.000],
+  ["M9", 296.800, 56.000],
+  ["M9", 346.800, 44.000],
+  ["M9", 346.800, 47.000],
+  ["M9", 346.800, 50.000],
+  ["M9", 346.800, 53.000],
+  ["M9", 346.800, 56.000],
+  ["M9", 396.800, 44.000],
+  ["M9", 396.800, 47.000],
+  ["M9", 396.800, 50.000],
+  ["M9", 396.800, 53.000],
+  ["M9", 396.800, 56.000],
+  ["M9", 446.800, 44.000],
+  ["M9", 446.800, 47.000],
+  ["M9", 446.800, 50.000],
+  ["M9", 446.800, 53.000],
+  ["M9", 446.800, 56.000],
+  ["M9", 46.800, 94.000],
+  ["M9", 46.800, 97.000],
+  ["M9", 46.800, 100.000],
+  ["M9", 46.800, 103.000],
+  ["M9", 46.800, 106.000],
+  ["M9", 96.800, 94.000],
+  ["M9", 96.800, 97.000],
+  ["M9", 96.800, 100.000],
+  ["M9", 96.800, 103.000],
+  ["M9", 96.800, 106.000],
+  ["M9", 146.800, 94.000],
+  ["M9", 146.800, 97.000],
+  ["M9", 146.800, 100.000],
+  ["M9", 146.800, 103.000],
+  ["M9", 146.800, 106.000],
+  ["M9", 196.800, 94.000],
+  ["M9", 196.800, 97.000],
+  ["M9", 196.800, 100.000],
+  ["M9", 196.800, 103.000],
+  ["M9", 196.800, 106.000],
+  ["M9", 246.800, 94.000],
+  ["M9", 246.800, 97.000],
+  ["M9", 246.800, 100.000],
+  ["M9", 246.800, 103.000],
+  ["M9", 246.800, 106.000],
+  ["M9", 296.800, 94.000],
+  ["M9", 296.800, 97.000],
+  ["M9", 296.800, 100.000],
+  ["M9", 296.800, 103.000],
+  ["M9", 296.800, 106.000],
+  ["M9", 346.800, 94.000],
+  ["M9", 346.800, 97.000],
+  ["M9", 346.800, 100.000],
+  ["M9", 346.800, 103.000],
+  ["M9", 346.800, 106.000],
+  ["M9", 396.800, 94.000],
+  ["M9", 396.800, 97.000],
+  ["M9", 396.800, 100.000],
+  ["M9", 396.800, 103.000],
+  ["M9", 396.800, 106.000],
+  ["M9", 446.800, 94.000],
+  ["M9", 446.800, 97.000],
+  ["M9", 446.800, 100.000],
+  ["M9", 446.800, 103.000],
+  ["M9", 446.800, 106.000],
+  ["M9", 46.800, 144.000],
+  ["M9", 46.800, 147.000],
+  ["M9", 46.800, 150.000],
+  ["M9", 46.800, 153.000],
+  ["M9", 46.800, 156.000],
+  ["M9", 96.800, 144.000],
+  ["M9", 96.800, 147.000],
+  ["M9", 96.800, 150.000],
+  ["M9", 96.800, 153.000],
+  ["M9", 96.800, 156.000],
+  ["M9", 146.800, 144.000],
+  ["M9", 146.800, 147.000],
+  ["M9", 146.800, 150.000],
+  ["M9", 146.800, 153.000],
+  ["M9", 146.800, 156.000],
+  ["M9", 196.800, 144.000],
+  ["M9", 196.800, 147.000],
+  ["M9", 196.800, 150.000],
+  ["M9", 196.800, 153.000],
+  ["M9", 196.800, 156.000],
+  ["M9", 246.800, 144.000],
+  ["M9", 246.800, 147.000],
+  ["M9", 246.800, 150.000],
+  ["M9", 246.800, 153.000],
+  ["M9", 246.800, 156.000],
+  ["M9", 296.800, 144.000],
+  ["M9", 296.800, 147.000],
+  ["M9", 296.800, 150.000],
+  ["M9", 296.800, 153.000],
+  ["M9", 296.800, 156.000],
+  ["M9", 346.800, 144.000],
+  ["M9", 346.800, 147.000],
+  ["M9", 346.800, 150.000],
+  ["M9", 346.800, 153.000],
+  ["M9", 346.800, 156.000],
+  ["M9", 396.800, 144.000],
+  ["M9", 396.800, 147.000],
+  ["M9", 396.800, 150.000],
+  ["M9", 396.800, 153.000],
+  ["M9", 396.800, 156.000],
+  ["M9", 446.800, 144.000],
+  ["M9", 446.800, 147.000],
+  ["M9", 446.800, 150.000],
+  ["M9", 446.800, 153.000],
+  ["M9", 446.800, 156.000],
+  ["M9", 46.800, 194.000],
+  ["M9", 46.800, 197.000],
+  ["M9", 46.800, 200.000],
+  ["M9", 46.800, 203.000],
+  ["M9", 46.800, 206.000],
+  ["M9", 96.800, 194.000],
+  ["M9", 96.800, 197.000],
+  ["M9", 96.800, 200.000],
+  ["M9", 96.800, 203.000],
+  ["M9", 96.800, 206.000],
+  ["M9", 146.800, 194.000],
+  ["M9", 146.800, 197.000],
+  ["M9", 146.800, 200.000],
+  ["M9", 146.800, 203.000],
+  ["M9", 146.800, 206.000],
+  ["M9", 196.800, 194.000],
+  ["M9", 196.800, 197.000],
+  ["M9", 196.800, 200.000],
+  ["M9", 196.800, 203.000],
+  ["M9", 196.800, 206.000],
+  ["M9", 246.800, 194.000],
+  ["M9", 246.800, 197.000],
+  ["M9", 246.800, 200.000],
+  ["M9", 246.800, 203.000],
+  ["M9", 246.800, 206.000],
+  ["M9", 296.800, 194.000],
+  ["M9", 296.800, 197.000],
+  ["M9", 296.800, 200.000],
+  ["M9", 296.800, 203.000],
+  ["M9", 296.800, 206.000],
+  ["M9", 346.800, 194.000],
+  ["M9", 346.800, 197.000],
+  ["M9", 346.800, 200.000],
+  ["M9", 346.800, 203.000],
+  ["M9", 346.800, 206.000],
+  ["M9", 396.800, 194.000],
+  ["M9", 396.800, 197.000],
+  ["M9", 396.800, 200.000],
+  ["M9", 396.800, 203.000],
+  ["M9", 396.800, 206.000],
+  ["M9", 446.800, 194.000],
+  ["M9", 446.800, 197.000],
+  ["M9", 446.800, 200.000],
+  ["M9", 446.800, 203.000],
+  ["M9", 446.800, 206.000],
+  ["M9", 46.800, 244.000],
+  ["M9", 46.800, 247.000],
+  ["M9", 46.800, 250.000],
+  ["M9", 46.800, 253.000],
+  ["M9", 46.800, 256.000],
+  ["M9", 96.800, 244.000],
+  ["M9", 96.800, 247.000],
+  ["M9", 96.800, 250.000],
+  ["M9", 96.800, 253.000],
+  ["M9", 96.800, 256.000],
+  ["M9", 146.800, 244.000],
+  ["M9", 146.800, 247.000],
+  ["M9", 146.800, 250.000],
+  ["M9", 146.800, 253.000],
+  ["M9", 146.800, 256.000],
+  ["M9", 196.800, 244.000],
+  ["M9", 196.800, 247.000],
+  ["M9", 196.800, 250.000],
+  ["M9", 196.800, 253.000],
+  ["M9", 196.800, 256.000],
+  ["M9", 246.800, 244.000],
+  ["M9", 246.800, 247.000],
+  ["M9", 246.800, 250.000],
+  ["M9", 246.800, 253.000],
+  ["M9", 246.800, 256.000],
+  ["M9", 296.800, 244.000],
+  ["M9", 296.800, 247.000],
+  ["M9", 296.800, 250.000],
+  ["M9", 296.800, 253.000],
+  ["M9", 296.800, 256.000],
+  ["M9", 346.800, 244.000],
+  ["M9", 346.800, 247.000],
+  ["M9", 346.800, 250.000],
+  ["M9", 346.800, 253.000],
+  ["M9", 346.800, 256.000],
+  ["M9", 396.800, 244.000],
+  ["M9", 396.800, 247.000],
+  ["M9", 396.800, 250.000],
+  ["M9", 396.800, 253.000],
+  ["M9", 396.800, 256.000],
+  ["M9", 446.800, 244.000],
+  ["M9", 446.800, 247.000],
+  ["M9", 446.800, 250.000],
+  ["M9", 446.800, 253.000],
+  ["M9", 446.800, 256.000],
+  ["M9", 46.800, 294.000],
+  ["M9", 46.800, 297.000],
+  ["M9", 46.800, 300.000],
+  ["M9", 46.800, 303.000],
+  ["M9", 46.800, 306.000],
+  ["M9", 96.800, 294.000],
+  ["M9", 96.800, 297.000],
+  ["M9", 96.800, 300.000],
+  ["M9", 96.800, 303.000],
+  ["M9", 96.800, 306.000],
+  ["M9", 146.800, 294.000],
+  ["M9", 146.800, 297.000],
+  ["M9", 146.800, 300.000],
+  ["M9", 146.800, 303.000],
+  ["M9", 146.800, 306.000],
+  ["M9", 196.800, 294.000],
+  ["M9", 196.800, 297.000],
+  ["M9", 196.800, 300.000],
+  ["M9", 196.800, 303.000],
+  ["M9", 196.800, 306.000],
+  ["M9", 246.800, 294.000],
+  ["M9", 246.800, 297.000],
+  ["M9", 246.800, 300.000],
+  ["M9", 246.800, 303.000],
+  ["M9", 246.800, 306.000],
+  ["M9", 296.800, 294.000],
+  ["M9", 296.800, 297.000],
+  ["M9", 296.800, 300.000],
+  ["M9", 296.800, 303.000],
+  ["M9", 296.800, 306.000],
+  ["M9", 346.800, 294.000],
+  ["M9", 346.800, 297.000],
+  ["M9", 346.800, 300.000],
+  ["M9", 346.800, 303.000],
+  ["M9", 346.800, 306.000],
+  ["M9", 396.800, 294.000],
+  ["M9", 396.800, 297.000],
+  ["M9", 396.800, 300.000],
+  ["M9", 396.800, 303.000],
+  ["M9", 396.800, 306.000],
+  ["M9", 446.800, 294.000],
+  ["M9", 446.800, 297.000],
+  ["M9", 446.800, 300.000],
+  ["M9", 446.800, 303.000],
+  ["M9", 446.800, 306.000],
+  ["M9", 46.800, 344.000],
+  ["M9", 46.800, 347.000],
+  ["M9", 46.800, 350.000],
+  ["M9", 46.800, 353.000],
+  ["M9", 46.800, 356.000],
+  ["M9", 96.800, 344.000],
+  ["M9", 96.800, 347.000],
+  ["M9", 96.800, 350.000],
+  ["M9", 96.800, 353.000],
+  ["M9", 96.800, 356.000],
+  ["M9", 146.800, 344.000],
+  ["M9", 146.800, 347.000],
+  ["M9", 146.800, 350.000],
+  ["M9", 146.800, 353.000],
+  ["M9", 146.800, 356.000],
+  ["M9", 196.800, 344.000],
+  ["M9", 196.800, 347.000],
+  ["M9", 196.800, 350.000],
+  ["M9", 196.800, 353.000],
+  ["M9", 196.800, 356.000],
+  ["M9", 246.800, 344.000],
+  ["M9", 246.800, 347.000],
+  ["M9", 246.800, 350.000],
+  ["M9", 246.800, 353.000],
+  ["M9", 246.800, 356.000],
+  ["M9", 296.800, 344.000],
+  ["M9", 296.800, 347.000],
+  ["M9", 296.800, 350.000],
+  ["M9", 296.800, 353.000],
+  ["M9", 296.800, 356.000],
+  ["M9", 346.800, 344.000],
+  ["M9", 346.800, 347.000],
+  ["M9", 346.800, 350.000],
+  ["M9", 346.800, 353.000],
+  ["M9", 346.800, 356.000],
+  ["M9", 396.800, 344.000],
+  ["M9", 396.800, 347.000],
+  ["M9", 396.800, 350.000],
+  ["M9", 396.800, 353.000],
+  ["M9", 396.800, 356.000],
+  ["M9", 446.800, 344.000],
+  ["M9", 446.800, 347.000],
+  ["M9", 446.800, 350.000],
+  ["M9", 446.800, 353.000],
+  ["M9", 446.800, 356.000]
 ]
 # bumps end

@@ -12,19 +12,27 @@
 # it is routed. The first round buffers the ports and balances, then routes
 # again from scratch. The second balances again from the new routes.
 #
-# The third and fourth repair slew and timing on placement parasitics. On
-# read parasitics the resizer drops those of every net it touches, and a
-# repair that read -17.7 ps of setup read -143 ps once the same parasitics
-# were read again. Each ends with a global route from scratch. After the
-# third, the global routes still read 783 slew misses and -262 ps of setup
-# where placement parasitics read 14 and -12.9 ps, since routed nets run
-# longer than their Steiner trees (up to 50.1 fF of wire on a net of
-# 152.9 um, 0.33 fF/um against the platform's 0.173). With the signal wire
-# resistance and capacitance at 1.5 times the platform's, placement
-# parasitics read 783 and -239 ps on the same database (1.3 times: 180 and
-# -124 ps; 1.7 times: 2,538 and -364 ps), so the fourth round repairs at
-# 1.5 times.
-
+# The third repairs slew and timing on placement parasitics, since on read
+# parasitics the resizer drops those of every net it touches: a repair
+# that read -17.7 ps of setup read -143 ps once the same parasitics were
+# read again. Routed nets run longer than their Steiner trees (up to
+# 50.1 fF of wire on a net of 152.9 um, 0.33 fF/um against the platform's
+# 0.173), so the signal wires count at 1.5 times the platform's resistance
+# and capacitance, which reproduced the global routes' 783 slew misses on
+# the same database (1.3 times: 180; 1.7 times: 2,538). It ends with a
+# global route from scratch.
+#
+# That route reshuffles the clock nets too. On the last top, 207 of 1,799
+# clock nets ran more than 1.3 times their bounding box plus 15 um, one
+# of them 373 um for a box of 110 um, which put 7.4 kOhm ahead of two
+# branch buffers. The units behind them came 250 ps late at the fast
+# corner, where wire delay weighs most, and failed hold by 170 ps. The
+# fourth round therefore balances again on the last routes and repairs
+# hold on them, and routes only the nets that it changed. The route that
+# it starts from is resistance-aware: on the same database that cut the
+# clock nets' wire by 13% and their excess over 1.3 times the box from
+# 4.4 mm to 0.8 mm, and took twice as long. The first round's routes
+# serve only the second's balance, and go without.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(COMMON_FLOW_DIR)/rebalance.tcl
@@ -38,19 +46,20 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 set_propagated_clock [all_clocks]
-if {$round < 3} {
+if {$round == 4} {
+    global_route -start_incremental
+}
+if {$round != 3} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_$corner.spef
     }
 } else {
-    if {$round == 4} {
-        set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-        if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> resistance capacitance]} {
-            error "grt_repair: no signal wire RC in the platform's setRC.tcl"
-        }
-        close $rc_file
-        set_wire_rc -signal -resistance [expr {1.5 * $resistance}] -capacitance [expr {1.5 * $capacitance}]
+    set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> resistance capacitance]} {
+        error "grt_repair: no signal wire RC in the platform's setRC.tcl"
     }
+    close $rc_file
+    set_wire_rc -signal -resistance [expr {1.5 * $resistance}] -capacitance [expr {1.5 * $capacitance}]
     estimate_parasitics -placement
 }
 
@@ -68,7 +77,7 @@ grt_repair_report before
 if {$round == 1} {
     puts "grt_repair: [buffer_bare_ports $block BUFx4_ASAP7_75t_R] ports buffered"
 }
-if {$round < 3} {
+if {$round != 3} {
     lassign [balance_adjust $block $::env(SLOW_LIB_FILES) 75 30.0 clkbuf_balance $round 1 1e9] added removed moved
     puts "grt_repair: balance round $round, $added buffers added, $removed removed"
     puts "grt_repair: [balance_drop_unloaded $block] buffers without a load removed"
@@ -79,11 +88,20 @@ if {$round < 3} {
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$round >= 3} {
+if {$round == 3} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     grt_repair_report design
     repair_timing -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
     grt_repair_report timing
+}
+
+# The nets that the balance and the repair touch read without wire here,
+# so hold reads slightly worse than it is, and setup better.
+if {$round == 4} {
+    if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
+        puts "grt_repair: hold repair stopped: $message"
+    }
+    grt_repair_report hold
 }
 
 set_placement_padding -global \
@@ -96,9 +114,15 @@ check_placement
 # Global route again
 # ----------------------------------------------------------------------------
 
-if {$round != 2} {
+if {$round == 1 || $round == 3} {
+    set route_args $::env(GLOBAL_ROUTE_ARGS)
+    if {$round == 3} {
+        lappend route_args -resistance_aware
+    }
     pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt {*}$route_args
+} elseif {$round == 4} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
