@@ -118,10 +118,11 @@ flat-timing:
 # Each case must fail at the slow corner in func mode with its own message:
 # a missing lane SPEF, a lane SPEF cut after its first net, the box store's
 # SRAM view left out, one lane whose pins are all left open in the top's
-# netlist, one lane whose clock enters 400 ps late, and one lane whose slice
-# is renamed in the top's netlist. The late lane's slice registers must come
-# out at least 100 ps ahead of its port registers, so that a lane that
-# already misses the limit is not taken for the fault.
+# netlist, one lane whose clock enters 400 ps late, one lane whose slice is
+# renamed in the top's netlist, and the register port's flops with their
+# clock pins held at 0. The late lane's slice registers must come out at
+# least 100 ps ahead of its port registers, so that a lane that already
+# misses the limit is not taken for the fault.
 FLAT_FAULT       = $(FLAT_WORK)/fault
 FLAT_FAULT_LANE  = u_lane3
 FLAT_FAULT_SLICE = u_xbar.u_slice$(FLAT_FAULT_LANE:u_lane%=%)
@@ -146,6 +147,9 @@ flat-timing-fault:
 	{ cat $(TOP_FLOW)/func.sdc; echo "set late_lane $(FLAT_FAULT_LANE)"; \
 	  cat $(CURDIR)/tests/flat/late_clock.sdc; } > $(FLAT_FAULT)/late_clock.sdc
 	sed 's/$(subst .,\.,$(FLAT_FAULT_SLICE))\./u_xbar.u_renamed./g' $(TOP_NETLIST) > $(FLAT_FAULT)/no_slice.v
+	{ cat $(TOP_FLOW)/func.sdc; \
+	  echo 'set_case_analysis 0 [get_pins -of_objects [get_cells u_reg_port.*] -filter "is_register_clock == 1"]'; \
+	} > $(FLAT_FAULT)/stopped_clock.sdc
 	@status=0; \
 	$(call flat_expect,missing_spef,flat: missing input .*missing.spef, \
 	  FLAT_PARASITICS=extracted FLAT_LANE_SPEF=$(FLAT_FAULT)/missing.spef); \
@@ -159,4 +163,6 @@ flat-timing-fault:
 	  FLAT_PARASITICS=none FLAT_SDC=$(FLAT_FAULT)/late_clock.sdc); \
 	$(call flat_expect,no_slice,no slice register matching $(FLAT_FAULT_SLICE), \
 	  FLAT_PARASITICS=none FLAT_TOP_NETLIST=$(FLAT_FAULT)/no_slice.v); \
+	$(call flat_expect,stopped_clock,[0-9]* registers without a clock arrival, \
+	  FLAT_PARASITICS=none FLAT_SDC=$(FLAT_FAULT)/stopped_clock.sdc); \
 	exit $$status

@@ -67,6 +67,22 @@ if {![llength $lanes]} {
 # Constraints
 # ============================================================================
 
+# Constants stop at the clock gates' SE pins. Shift mode holds SE at 1,
+# which makes the condition of one of the ICG's CLK to GCLK arcs true, and
+# OpenSTA then disables the arc without a condition, the only one that
+# carries the rising edge, so the gated registers would have no clock. With
+# SE unknown the gate keeps all its arcs, a superset of the mode's clock
+# paths, while every other pin keeps the mode's constants. This comes
+# first, so that the SDC's mean arrival counts the gated registers.
+set gates        [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+if {[llength $gate_enables] != [llength $gates]} {
+    error "flat: [llength $gates] clock gates but [llength $gate_enables] SE pins"
+}
+if {[llength $gate_enables]} {
+    set_logic_dc $gate_enables
+}
+
 # With the tree built, the SDC refers the top's port budgets to the
 # register nearest the mean clock arrival, which here is taken over the
 # lanes' registers too. Only the top's own ports carry such budgets.
@@ -223,18 +239,19 @@ foreach cell [all_registers] {
     }
 }
 
-# The late arrival in ps of the clock's rising edge at a register's clock
-# pin, or empty where the pin has no arrival from that clock alone
-proc clock_arrival {cell} {
+# The late arrival in ps of a rising clock edge at a register's clock pin,
+# or empty where the pin has none. Given a clock, the arrival must come from
+# that clock alone.
+proc clock_arrival {cell {clock ""}} {
     set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
     if {[llength $pin] != 1} {
         return {}
     }
     set clocks {}
-    foreach clock [get_property $pin clocks] {
-        lappend clocks [get_name $clock]
+    foreach pin_clock [get_property $pin clocks] {
+        lappend clocks [get_name $pin_clock]
     }
-    if {$clocks ne [list $::meet_clock]} {
+    if {![llength $clocks] || ($clock ne "" && $clocks ne [list $clock])} {
         return {}
     }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -256,6 +273,15 @@ proc arrival_statistics {arrivals} {
 }
 
 sta::find_timing
+
+# Paths from or to a register without a clock would drop out of every row
+# unseen, so each register and SRAM must have one.
+set unclocked_anywhere {}
+foreach cell [all_registers] {
+    if {[clock_arrival $cell] eq ""} {
+        lappend unclocked_anywhere [get_full_name $cell]
+    }
+}
 
 set meet {}
 set unclocked {}
@@ -314,7 +340,7 @@ foreach lane $lanes {
     foreach {group group_cells} [list port $port_cells slice $slice_cells] {
         set arrivals {}
         dict for {name cell} $group_cells {
-            set arrival [clock_arrival $cell]
+            set arrival [clock_arrival $cell $meet_clock]
             if {$arrival eq ""} {
                 lappend unclocked $name
             } else {
@@ -412,6 +438,7 @@ if {$clocks eq "propagated"} {
 } else {
     puts $report "clocks           ideal (development run)"
 }
+puts $report "clock gates      SE left unknown at [llength $gate_enables] ICG cells"
 if {$parasitics eq "extracted"} {
     puts $report "lane parasitics  $::env(FLAT_LANE_SPEF), read at [join $lanes {, }]"
     puts $report "top parasitics   $::env(FLAT_TOP_SPEF)"
@@ -438,6 +465,13 @@ if {[llength $unclocked]} {
     puts $report ""
     puts $report "Registers without a $meet_clock arrival, [llength $unclocked] in all"
     foreach name [lrange $unclocked 0 19] {
+        puts $report "  $name"
+    }
+}
+if {[llength $unclocked_anywhere]} {
+    puts $report ""
+    puts $report "Registers without a clock arrival, [llength $unclocked_anywhere] in all"
+    foreach name [lrange $unclocked_anywhere 0 19] {
         puts $report "  $name"
     }
 }
@@ -468,6 +502,9 @@ foreach item $missing {
 }
 foreach item $unfound {
     lappend failures "no $item"
+}
+if {[llength $unclocked_anywhere]} {
+    lappend failures "[llength $unclocked_anywhere] registers without a clock arrival"
 }
 if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] lane port or slice registers without a $meet_clock arrival"

@@ -24,6 +24,16 @@ instance with ``read_spef -path``. The SDC is the top's own
 ``flow/bpe_top/func.sdc`` or ``shift.sdc``, with the clock tree marked as
 built, so that the clocks propagate through the top's tree and the lanes'.
 
+Shift mode holds the scan enable at 1. On an ICG cell, that makes the
+condition of one of its conditional clock arcs true, and OpenSTA then
+disables the unconditional arc, the only one that passes the rising edge,
+so every gated register would be left without a clock. The script
+therefore sets the SE pins of the clock gates (146 on the top) to an
+unknown value before it reads the SDC. The constant stops at those pins,
+the gates keep all their arcs, and every other pin keeps the mode's
+constants, so no path of the mode is dropped. Each register and SRAM must
+then have a clock arrival, or the session fails.
+
 Start and end points are registers, SRAMs and clock gates. Each path is
 counted in one of the groups below by the part that holds its start and
 its end.
@@ -72,166 +82,71 @@ unread SRAM outputs and the clock tree's dummy loads, are never extracted
 and are not counted. ``make flat-timing`` runs every session even after a
 failure, lists the failures at the end of the summary and then fails.
 
-``make flat-timing-fault`` runs the slow corner in functional mode on four
-bad inputs. Each must fail with its own message. It was run on the
-development inputs of section 3.2, and every case was caught.
+``make flat-timing-fault`` runs the slow corner in functional mode on seven
+bad inputs. Each must fail with its own message. It was last run on the
+final databases of the fourth pass (commit 686b0cb), and every case was
+caught.
 
 ===================================== ========================================== ========
 Case                                  Message                                    Result
 ===================================== ========================================== ========
 Lane SPEF missing                     ``flat: missing input``                    caught
-Lane SPEF cut after its first net     ``u_lane0 has 45165 loaded pins without    caught
-                                      parasitics``, and likewise in every lane
-                                      and the top
+Lane SPEF cut after its first net     ``loaded pins without parasitics``, in     caught
+                                      every lane and the top
 Box store SRAM view left out          ``bpe_top does not link``                  caught
 ``u_lane3`` with every pin left open  ``no boundary path for u_lane3``           caught
+``u_lane3``'s clock 400 ps late       ``u_lane3`` fails the meeting              caught
+Slice 3 renamed in the top netlist    ``no slice register matching``             caught
+Register port clocks held at 0        ``registers without a clock arrival``      caught
 ===================================== ========================================== ========
 
 3. Results
 ==========
 
-3.1 Final netlists
-------------------
-
-The table below is for the final netlists with their extracted parasitics
-and the built clock trees: the lane of commit a52fefc and the top rebuilt
-from its clock tree with the flow of commit dd9949c, with no repair after
-routing at either level. It gives the worst slack in ps over the four
-instances, from ``make flat-timing`` (every session passed its checks).
-In shift mode the functional paths have the 10 ns shift clock, so only
-the hold columns and the scan paths inside the top count there.
+The table below is for the final netlists of the fourth pass with their
+extracted parasitics and the built clock trees: the lane after its repair
+round and the top rebuilt from its placement, both with the flow of commit
+9462b08. It gives the worst slack in ps over the four instances, from
+``make flat-timing`` with the script of this document (all six sessions
+ran to the end, 8 to 9.5 minutes each). In shift mode the functional
+paths have the 10 ns shift clock, so only the hold columns and the scan
+paths count there.
 
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 Corner  Mode  In      In      Out     Out     Lane inside  Lane inside  Top inside  Top inside
               setup   hold    setup   hold    setup        hold         setup       hold
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
-slow    func  -117.4  +91.5   -140.9  -128.5  -42.3        +14.4        -241.3      -103.7
-slow    shift +8993.8 +111.8  +9365.3 -50.7   +9125.4      +30.3        +623.8      -11.6
-fast    func  +228.1  -16.5   +261.8  -120.5  +336.2       +1.6         +150.4      -167.6
-fast    shift +9339.2 +23.0   +9626.1 -57.6   +9495.5      +8.2         +759.2      -68.6
-typical func  +103.9  +23.8   +112.6  -120.4  +236.6       +6.9         +17.4       -141.3
-typical shift +9215.0 +56.2   +9539.5 -55.5   +9380.8      +17.9        +711.9      -46.9
+slow    func  -81.3   +94.5   +20.9   -125.5  +6.8         +28.2        -125.6      -113.1
+slow    shift +9029.8 +94.5   +9132.0 -125.5  +9118.0      +28.2        +638.4      -113.1
+fast    func  +320.3  -4.4    +348.9  -127.0  +336.9       +7.8         +197.2      -170.0
+fast    shift +9431.5 -4.4    +9460.0 -127.0  +9448.0      +7.8         +769.3      -170.0
+typical func  +167.5  +37.2   +263.5  -122.6  +253.1       +16.5        +95.2       -149.2
+typical shift +9278.6 +37.2   +9374.6 -122.6  +9364.2      +16.5        +723.7      -149.2
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 
-The top's own slacks equal its sign-off figures (setup -241.3 ps at SS,
-hold -167.6 ps at FF). The lanes' inside setup of -42.3 ps (``u_lane1``)
-is worse than the lane's own sign-off (-28.5 ps), most likely because the
-lane's clock pin sees the top's tree there instead of an ideal source;
-this was not broken down. Hold out of the lanes fails by up to 128.5 ps
-at SS and 120.5 ps at FF. Each instance's worst boundary paths at the
-slow corner in functional mode (``build/flat/slow_func.table``) are
-below.
+The top's own slacks equal its sign-off figures (setup -125.6 ps at SS,
+hold -170.0 ps at FF). Hold in shift mode equals hold in func mode at
+every corner, since the tree and the worst paths are the same. The top's
+setup in shift mode is bound by the 888.89 ps limit on the crossings
+between ``clk_core`` and ``clk_reg``, not by the shift period.
 
-::
+The meeting of each lane's port registers with its slice's registers,
+slice mean less port mean in ps, is below. The limit of 30 ps is judged at
+SS in func mode. Shift mode gives the same figures.
 
-    instance paths check  slack_ps  startpoint -> endpoint
-    u_lane0  in    setup     -45.4  u_xbar.u_slice0.ctrl_q[6] -> u_lane0/ctrl_q_reg[6]
-    u_lane0  in    hold      111.8  u_xbar.u_slice0.serve_req_addr[3] -> u_lane0/serve_req_addr_reg[3]
-    u_lane0  out   setup    -140.9  u_lane0/u_query.fetch_req_valid -> u_xbar.u_slice0.u_fetch_queue.storage[0].u_gate.u_gate
-    u_lane0  out   hold     -128.5  u_lane0/u_query.lookup_req_tag[1] -> u_xbar.u_slice0.u_lookup_queue.storage[0].data[1]
-    u_lane1  in    setup      43.3  u_xbar.u_slice0.ctrl_q[6] -> u_lane1/ctrl_q_reg[6]
-    u_lane1  in    hold       91.5  u_xbar.u_slice1.sort_in_wr1_addr[1] -> u_lane1/sort_in_wr1_addr_reg[1]
-    u_lane1  out   setup     -70.4  u_lane1/u_query.fetch_req_valid -> u_xbar.u_slice1.u_fetch_queue.request[2]
-    u_lane1  out   hold      -62.0  u_lane1/u_query.lookup_req_tag[1] -> u_xbar.u_slice1.u_lookup_queue.storage[4].data[1]
-    u_lane2  in    setup      -2.1  u_xbar.u_slice3.ctrl_base[0] -> u_lane2/ctrl_base_reg[1]
-    u_lane2  in    hold      104.5  u_xbar.u_slice2.box_in_data[63] -> u_lane2/box_in_data_reg[63]
-    u_lane2  out   setup     117.0  u_lane2/u_sort.sort_out_lane[1] -> u_xbar.u_slice2.u_scatter_queue.request[2]
-    u_lane2  out   hold      -81.9  u_lane2/u_boxes.serve_resp_tag[1] -> u_xbar.u_slice2.response_tag[1]
-    u_lane3  in    setup    -117.4  u_xbar.u_slice3.ctrl_base[0] -> u_lane3/ctrl_base_reg[0]
-    u_lane3  in    hold      104.5  u_xbar.u_slice3.box_in_data[71] -> u_lane3/box_in_data_reg[71]
-    u_lane3  out   setup     151.8  u_lane3/u_sort.sort_out_lane[1] -> u_xbar.u_slice3.u_scatter_queue.request[2]
-    u_lane3  out   hold      -47.3  u_lane3/u_boxes.serve_resp_data[52] -> u_xbar.u_slice3.response_data[52]
+========= ====== ====== ======= =========
+Lane      SS     FF     TT      Result
+========= ====== ====== ======= =========
+u_lane0   17.5   -10.1  -0.1    pass
+u_lane1   75.9   37.5   52.8    fails
+u_lane2   7.3    -6.2   -1.3    pass
+u_lane3   10.2   -8.7   -2.5    pass
+========= ====== ====== ======= =========
 
-The paths into ``u_lane2`` and ``u_lane3`` start at slice 3's
-``ctrl_base`` flops, one of which synthesis shares between lanes
-(``second_pass.rst``, section 4).
-
-3.2 Development runs
---------------------
-
-The development runs used netlists written by ``write_verilog`` (physical
-cells left out) from the lane's globally routed database, which has its
-clock tree, and from the top's placed database, which has none. Clocks were
-therefore ideal in both runs, and the lane's tree and hold buffers were
-timed without the skew they were built for. The first run read no
-parasitics. The second read SPEF files that OpenROAD wrote from its own
-estimate (``estimate_parasitics -global_routing`` for the lane and
-``-placement`` for the top, with ``-spef_file``), which exercised the SPEF
-reading and the annotation check. Every session of both runs passed its
-checks. A session took about 1.5 minutes without parasitics and 2.5 minutes
-with them.
-
-The first table gives the development run without parasitics, as worst
-slack in ps over the four instances. Every figure is an estimate.
-
-======= ===== ====== ===== ====== ===== ============ ============ =========== ==========
-Corner  Mode  In     In    Out    Out   Lane inside  Lane inside  Top inside  Top inside
-              setup  hold  setup  hold  setup        hold         setup       hold
-======= ===== ====== ===== ====== ===== ============ ============ =========== ==========
-slow    func  478.9  97.5  409.6  73.1  104.0        36.8         221.1       26.3
-slow    shift 9590.0 119.8 9783.6 73.1  9318.6       36.8         699.9       26.5
-fast    func  672.1  43.9  634.7  32.7  461.8        -8.1         515.7       -14.4
-fast    shift 9783.2 54.1  9874.3 33.1  9619.6       -8.1         792.0       -14.2
-typical func  603.9  65.3  548.8  49.7  335.8        8.3          408.5       0.5
-typical shift 9715.1 79.8  9839.4 49.7  9512.6       8.3          753.5       0.7
-======= ===== ====== ===== ====== ===== ============ ============ =========== ==========
-
-The second table gives the development run with estimated parasitics in
-the same form. Every figure is an estimate.
-
-======= ===== ====== ===== ====== ===== ============ ============ =========== ==========
-Corner  Mode  In     In    Out    Out   Lane inside  Lane inside  Top inside  Top inside
-              setup  hold  setup  hold  setup        hold         setup       hold
-======= ===== ====== ===== ====== ===== ============ ============ =========== ==========
-slow    func  161.9  147.4 130.9  82.3  -43.9        39.9         13.8        31.1
-slow    shift 9273.0 185.8 9497.0 82.3  9126.2       40.2         622.9       31.1
-fast    func  447.8  72.5  473.7  37.6  372.3        14.7         346.4       -12.1
-fast    shift 9558.9 84.9  9711.9 37.6  9511.4       15.0         756.9       -12.1
-typical func  341.5  102.5 344.4  56.0  221.9        22.5         220.2       3.7
-typical shift 9452.6 123.0 9639.5 56.0  9377.0       22.8         702.8       3.7
-======= ===== ====== ===== ====== ===== ============ ============ =========== ==========
-
-The boundary slacks of each instance at the slow corner in functional mode,
-from the run with estimated parasitics, are listed below in ps.
-
-========= ======== ======= ========= ========
-Instance  In setup In hold Out setup Out hold
-========= ======== ======= ========= ========
-u_lane0   258.6    150.4   130.9     85.8
-u_lane1   307.7    147.4   219.5     86.2
-u_lane2   213.5    148.6   263.4     88.3
-u_lane3   161.9    192.1   166.4     82.3
-========= ======== ======= ========= ========
-
-The top's own setup slack of +13.8 ps equals the slack of the top's last
-placement, which was timed alone with the same estimate and ideal clocks.
-The lane's inside slack of -43.9 ps is a sort SRAM address path through
-four hold buffers. It most likely comes from the ideal clocks, which drop
-the skew that the lane's tree gives the sort SRAMs and that the hold
-buffers were sized for, since the lane's own global-route timing with its
-tree gave -0.7 ps. Two boundary paths are worth following in the final
-run:
-
-* The worst path into ``u_lane2`` and ``u_lane3`` is the lane reset. One
-  register, ``u_xbar.u_slice0.lane_rst_n``, drives ``rst_core_n`` of all
-  four lanes across the strip, through 270 ps of placement buffers to
-  ``u_lane3``, and the lane adds five hold buffers behind its input.
-* The worst path out of ``u_lane0`` starts at ``u_query.fetch_req_valid``,
-  whose output also feeds the lane's ``scan_out[8]``, and has 458 ps of
-  logic in the fetch queue of ``u_slice0`` after the lane pin.
-
-4. Not run
-==========
-
-The default run, with extracted parasitics and propagated clocks, has not
-produced figures, because the final netlists and SPEF files do not exist.
-Started now, it fails on the missing lane netlist, as it must. The
-propagated clock path of the constraints was run once on the development
-netlists (slow corner, functional mode, no parasitics) to check that the
-mean-arrival port budgets work in ``sta``. It completed, but its slacks
-mean nothing on a top without a tree. That session took 5.5 minutes, so
-the six sessions of a final run are expected to take well over half an
-hour in sequence.
+The worst hold paths out of ``u_lane1`` and inside the top end on the fetch
+queue storage of slices 0 and 1, whose clock gates hang on branches of the
+top's tree that the global router had detoured (Fifth pass, section 4). The same branches put slice 1's mean 75.9 ps after lane 1's
+port registers.
 
 In a flat session the constraints refer the top's port budgets to the
 register nearest the mean clock arrival over the lanes' registers as well,
