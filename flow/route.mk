@@ -136,11 +136,11 @@ top-cts: top-place lane-views-route
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) do-cts"
 
 # The clock nets lose their double spacing before global routing
-# (grt_pre.tcl). After it, grt_repair.tcl buffers bare ports, sets the
-# clock balance again on the global routes' parasitics in two rounds,
-# repairs slew and timing in a third, in place of the flow's own repair
-# there, and balances and repairs hold on the last routes in a fourth.
-# The router's overflow rounds stay at 30, and it weighs layer resistance.
+# (grt_pre.tcl). After it, grt_repair.tcl buffers bare ports and sets the
+# clock balance again on the global routes' parasitics, repairs slew and
+# timing in a second round, in place of the flow's own repair there, and
+# balances and repairs hold on the last routes in a third. The router's
+# overflow rounds stay at 30, and it weighs layer resistance.
 TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl \
                POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl ENABLE_RESISTANCE_AWARE=1
 
@@ -149,16 +149,12 @@ top-grt: top-cts
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) do-grt \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_1 GRT_REPAIR_ROUND=1 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
-	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2 \
-	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_3 GRT_REPAIR_ROUND=3 \
-	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
-	                RUN_LOG_NAME_STEM=5_1_grt_spef_3 \
-	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
-	                RUN_LOG_NAME_STEM=5_1_grt_repair_4 GRT_REPAIR_ROUND=4 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef_final"
 

@@ -2,17 +2,16 @@
 # grt_repair.tcl : port buffers, clock balance and repair on global routes
 # ============================================================================
 
-# Run through ORFS 'make run' after the global route stage, in four
+# Run through ORFS 'make run' after the global route stage, in three
 # rounds (GRT_REPAIR_ROUND). The tree stage balanced the clock units on
 # estimated wires, and after routing they lay 200 ps apart. On global
 # routes their arrivals read 40 to 60 ps later than extracted, the same for
-# every unit to within 10 ps, so the balance is set again here from the
-# global routes' parasitics, by chains alone. Moving late units to earlier
-# nets landed up to 158 ps from the aim, since a moved pin has no wire until
-# it is routed. The first round buffers the ports and balances, then routes
-# again from scratch. The second balances again from the new routes.
+# every unit to within 10 ps, so the balance is set again from the global
+# routes' parasitics, by chains alone. Moving late units to earlier nets
+# landed up to 158 ps from the aim, since a moved pin has no wire until it
+# is routed. The first round buffers the ports and balances.
 #
-# The third repairs slew and timing on placement parasitics, since on read
+# The second repairs slew and timing on placement parasitics, since on read
 # parasitics the resizer drops those of every net it touches: a repair
 # that read -17.7 ps of setup read -143 ps once the same parasitics were
 # read again. Routed nets run longer than their Steiner trees (up to
@@ -26,13 +25,13 @@
 # clock nets ran more than 1.3 times their bounding box plus 15 um, one
 # of them 373 um for a box of 110 um, which put 7.4 kOhm ahead of two
 # branch buffers. The units behind them came 250 ps late at the fast
-# corner, where wire delay weighs most, and failed hold by 170 ps. The
-# fourth round therefore balances again on the last routes and repairs
-# hold on them, and routes only the nets that it changed. The route that
-# it starts from is resistance-aware: on the same database that cut the
-# clock nets' wire by 13% and their excess over 1.3 times the box from
-# 4.4 mm to 0.8 mm, and took twice as long. The first round's routes
-# serve only the second's balance, and go without.
+# corner, where wire delay weighs most, and failed hold by 170 ps. Every
+# route from scratch is therefore resistance-aware: on the same database
+# that cut the clock nets' wire by 13% and their excess over 1.3 times the
+# box from 4.4 mm to 0.8 mm, at twice the run time. The third round
+# balances again on the last routes, repairs hold on them, and routes
+# only the nets that it changed.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(COMMON_FLOW_DIR)/rebalance.tcl
@@ -46,10 +45,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 set_propagated_clock [all_clocks]
-if {$round == 4} {
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {$round == 3} {
     global_route -start_incremental
 }
-if {$round != 3} {
+if {$round != 2} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_$corner.spef
     }
@@ -77,7 +81,7 @@ grt_repair_report before
 if {$round == 1} {
     puts "grt_repair: [buffer_bare_ports $block BUFx4_ASAP7_75t_R] ports buffered"
 }
-if {$round != 3} {
+if {$round != 2} {
     lassign [balance_adjust $block $::env(SLOW_LIB_FILES) 75 30.0 clkbuf_balance $round 1 1e9] added removed moved
     puts "grt_repair: balance round $round, $added buffers added, $removed removed"
     puts "grt_repair: [balance_drop_unloaded $block] buffers without a load removed"
@@ -88,16 +92,17 @@ if {$round != 3} {
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$round == 3} {
+if {$round == 2} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     grt_repair_report design
     repair_timing -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
     grt_repair_report timing
 }
 
-# The nets that the balance and the repair touch read without wire here,
-# so hold reads slightly worse than it is, and setup better.
-if {$round == 4} {
+# The nets that the balance touches read without wire here, so hold reads
+# slightly worse than it is. The repair stops at its buffer limit with an
+# error, and what it has inserted by then stays.
+if {$round == 3} {
     if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
         puts "grt_repair: hold repair stopped: $message"
     }
@@ -114,14 +119,11 @@ check_placement
 # Global route again
 # ----------------------------------------------------------------------------
 
-if {$round == 1 || $round == 3} {
-    set route_args $::env(GLOBAL_ROUTE_ARGS)
-    if {$round == 3} {
-        lappend route_args -resistance_aware
-    }
+if {$round == 2} {
     pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt {*}$route_args
-} elseif {$round == 4} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+} elseif {$round == 3} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 }
 
