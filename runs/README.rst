@@ -294,6 +294,68 @@ and lanes included, and utilization is taken over the core.
      - 109,134
      - 59%
 
+   * - top-synth-6
+     - 7dabcab
+     - bpe_top
+     - Synthesis with the keep hook reaching the queue grants: 37,556
+       cells, 9,812 flops, 60,936 um2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-place-6
+     - 7dabcab
+     - bpe_top
+     - Floorplan with three M8 and M9 strap pairs a pitch and M7 straps
+       over the lanes, detailed placement; timing not read
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 106,701
+     - 58%
+   * - top-cts-10
+     - 7dabcab
+     - bpe_top
+     - Clock tree: 142 of 934 leaves split, 197 chain buffers; tree-stage
+       figures not read
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 107,457
+     - 58%
+   * - top-grt-10
+     - dd398f0
+     - bpe_top
+     - Resistance-aware global route, balance, repair on placement
+       parasitics at 1.5 times the wire RC, balance and hold repair on
+       the last routes; figures from the final global routes' SPEF
+     - -13.1
+     - n/a
+     - -13.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+
+   * - top-route-5
+     - dd398f0
+     - bpe_top
+     - Detailed route (70 min, 14 threads) and final stage, flow's report
+     - -11.7
+     - -248
+     - -31.7
+     - 0
+     - 0
+     - 109,031
+     - 59%
+
 2. Records
 ==========
 
@@ -329,3 +391,7 @@ The runs that decided something have a record of their own.
      - The lane's repair round in the final stage, the top's clock gates
        and wide leaves, the repair model on global routes, and the traces
        of the top's IR drop and register differences
+   * - ``fifth_pass.rst``
+     - The top from synthesis with the supply mesh and the keep hook,
+       the clock nets detoured by the global router, and the
+       resistance-aware global route stage

@@ -16,20 +16,28 @@ planned size.
 
 ## Status
 
-Not signed off. Both levels are routed and streamed to GDS. The lane,
-now with its repair round after routing (commit 9462b08), gives SIGNOFF
-OPEN with 23 checks passed in its full run (--record). The top was taken
-again from its placement with a reworked clock tree and repair (commit
-9462b08). Its sign-off ran without drc, mutants, coverage, bench and
-design, for time. 17 checks pass, among them gatesim, equiv, lvs,
-routing, crossings and power, and the clock-pin slew and port skew now
-pass too; its verdict reads FAIL only because the pending rows of those
-two were still listed (removed since). Slack, electrical, rtl and ir
-miss, and levels reads open. The full
-top run of commit 403470c (SIGNOFF FAIL, drc clean) is the last with
-every check. The flat timing of this top has run at the slow and fast
-corners. The RTL is frozen at commit 48b0ef7. Figures name their run in
-`runs/README.rst`, and `runs/fourth_pass.rst` records this pass.
+Not signed off. Both levels have been routed and streamed to GDS. The
+lane of commit 9462b08 gives SIGNOFF OPEN with 23 checks passed in its
+full run (--record). The top of that commit, signed off without drc,
+mutants, coverage, bench and design for time, passes 17 checks; slack,
+electrical, rtl and ir miss, and levels reads open. Its figures below
+and in `signoff/pending` are the last sign-off figures of the top. The
+full top run of commit 403470c (SIGNOFF FAIL, drc clean) is the last
+with every check. The RTL is frozen at commit 48b0ef7. Figures name
+their run in `runs/README.rst`.
+
+The top is being taken again from synthesis (commits 7dabcab and
+dd398f0, recorded in the run record Fifth pass) with a keep hook that stops
+the register merge behind the rtl miss, a denser supply mesh for the IR
+miss, and a resistance-aware global route stage for the clock skew
+behind the hold misses. Its final global routes read setup -13.1 ps,
+hold -13.8 ps and 145 slew pins, against -131.6 ps, -161.6 ps and 435
+for the top of commit 9462b08.
+Its detailed route finished with no violation in 70 minutes on 14
+threads, and the flow's own final report, on its extracted parasitics,
+reads setup -11.7 ps (30 endpoints, TNS -0.25 ns) and hold -31.7 ps at
+FF (86 endpoints, worst into a box store SRAM input), against -125.6 ps
+and -167.1 ps for the top of commit 9462b08. It has not been signed off.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -39,41 +47,39 @@ chain flushed by simulation on the final databases of both levels; the
 four-state reset simulation; both levels to GDS with sign-off runs;
 the top's functional checks on its final netlist (gatesim, equiv, lvs);
 the top's clock-pin slew and port skew; the project's own target checks
-and the flat timing script, each seen to fail on a bad input;
-`make signoff`; CI with coverage; the RTL freeze.
+and the flat timing script, each seen to fail on a bad input, the flat
+timing now at every corner and mode; `make signoff`; CI with coverage;
+the RTL freeze.
 
-Open (each sign-off miss has a row in `signoff/pending` with its figure):
+Open (each sign-off miss has a row in `signoff/pending` with its figure,
+from the top of commit 9462b08):
 
-- Top timing at sign-off: setup -125.6 ps at SS (226 endpoints, was
-  -233.1 ps on 639), hold -113.1 ps at SS, -149.2 ps at TT and
-  -170.0 ps at FF, and 582 slew pins at SS. The hold misses sit behind
-  clock gates of the fetch queue storage (slices 0 and 1) and the lane 0
-  pair queue storage, whose registers are clocked 100 to 160 ps late; the
-  balance by chains could not pull them in, and the repair, which runs on
-  placement parasitics at 1.5 times the wire RC, did not see them.
+- Top timing at sign-off: setup -125.6 ps at SS (226 endpoints), hold
+  -113.1 ps at SS, -149.2 ps at TT and -170.0 ps at FF, and 582 slew
+  pins at SS. The hold misses sit behind branches of the top's tree
+  whose nets the global router had detoured (Fifth pass,
+  section 4); the rebuilt top's global routes no longer show them.
 - Top tree: lanes 0, 2 and 3 meet their slices within 30 ps at SS
   (17.5, 7.3 and 10.2 ps) and lane 1 does not (75.9 ps, slice 1 late,
-  the same late gates). In shift mode the flat timing stops, since
-  OpenSTA passes no clock through a gate whose scan enable is held at 1
-  (4,136 registers without an arrival).
+  behind the same branches).
 - Top `rtl`: 2,660 registers differ from one merge of each queue's
-  `granted` flop with an equal credit flop. Traced, with no functional
-  difference found; the keep hook's fix needs a new top synthesis.
-- Top IR drop: VDD 4.18% and VSS 3.97% against 2%. Traced to the lanes' current, which enters
-  the lane's M6 stripes on one line; M7 straps over the lanes and a
-  denser M8 and M9 mesh gave 1.75% and 1.68% in OpenROAD's own analysis,
-  and need a new floorplan.
+  `granted` flop with an equal credit flop. The rebuilt top's synthesis
+  keeps them apart; its sign-off has not run.
+- Top IR drop: VDD 4.18% and VSS 3.97% against 2%. The rebuilt top
+  carries the denser mesh, which OpenROAD's own analysis put at 1.46%
+  and 1.41%; its sign-off has not run.
 - Lane: setup -5.2 ps on 2 input paths and port-register skew of 51.9 ps
-  against 44.4 ps, both from one late branch of the tree; IR drop 1.077%
-  against the lane's share of 1.0%; its `rtl` random runs differ in
-  cycle 0 only, from a register that synthesis merges from three words
-  (traced, not a functional fault).
-- Not run on this top: the sign-off's drc (clean on the GDS of commit
-  403470c), mutants, coverage, bench and design (RTL unchanged, passed
-  in that run), and the flat timing's typical corner.
-- Flat timing of this top at SS: boundary setup down to -81.3 ps (into
-  `u_lane0`) and hold down to -125.5 ps (out of `u_lane1` into the late
-  fetch queue storage); lane insides +6.9 ps setup and +28.2 ps hold.
+  against 44.4 ps, both behind one long net of the lane's tree that also
+  carries the sort SRAMs' clock buffers; IR drop 1.077% against the
+  lane's share of 1.0%, at rows east of a box SRAM that cuts an M5 strap
+  pair; its `rtl` random runs differ in cycle 0 only, from a register
+  that synthesis merges from three words (traced, not a functional
+  fault). A lane grid with M5 straps at 3.6 um gave 0.61% and 0.57% in
+  OpenROAD's own analysis; it needs the lane rebuilt from its floorplan.
+- Flat timing of the top of commit 9462b08 (all six corner and mode
+  sessions): boundary setup down to -81.3 ps at SS (into `u_lane0`) and
+  hold down to -127.0 ps at FF (out of `u_lane1` into the late fetch
+  queue storage); lane insides +6.8 ps setup and +7.8 ps hold.
 
 ## Targets and results
 
@@ -117,7 +123,7 @@ level, and the four-state simulation.
 
     make signoff
 
-rebuilds both levels to GDS from a clean checkout (about six hours on
+rebuilds both levels to GDS from a clean checkout (about seven hours on
 8 threads), runs `signoff run` at each level, then the scan flush of the
 final databases, the four-state simulation, the target checks and the
 flat timing. Every step runs even when an earlier one fails, and the
