@@ -42,9 +42,11 @@ synthesis with the changes below.
 
 Synthesis gave 37,556 cells and 9,812 flops (60,936 um2 of cells), eight
 flops more than the fourth pass: the ``granted`` flop of each of the eight
-queues now stands apart from the credit flop that equals it. Whether the
-rtl comparison of sign-off now passes is not known, since the sign-off of
-this top has not run.
+queues now stands apart from the credit flop that equals it. The sign-off's
+rtl check, run alone on the final top (``signoff run --only rtl``, 79 s),
+passed every item but one: the pending row of the register differences,
+which it asked to remove, since nothing failed under it. The row is
+removed.
 
 The floorplan is unchanged apart from the grid. The M8 and M9 straps
 stand in pairs at offsets of 5.0, 13.4 and 21.8 um in each 25 um, and
@@ -238,8 +240,9 @@ only compare the two grids with each other.
 7. Sign-off
 ===========
 
-The rebuilt top has not been signed off. The last sign-off figures of the
-top are those of the fourth pass.
+The rebuilt top has not had a full sign-off run. Its rtl check, run alone,
+passes (section 2). The other sign-off figures of the top are still those
+of the fourth pass.
 
 8. Next
 =======

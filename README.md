@@ -62,9 +62,10 @@ from the top of commit 9462b08):
 - Top tree: lanes 0, 2 and 3 meet their slices within 30 ps at SS
   (17.5, 7.3 and 10.2 ps) and lane 1 does not (75.9 ps, slice 1 late,
   behind the same branches).
-- Top `rtl`: 2,660 registers differ from one merge of each queue's
-  `granted` flop with an equal credit flop. The rebuilt top's synthesis
-  keeps them apart; its sign-off has not run.
+- Top `rtl`: closed on the rebuilt top. `signoff run --only rtl` on its
+  final netlist proves every register against the RTL (the fourth pass
+  had 2,660 that differed, from a register merge the keep hook now
+  stops); its pending row is removed.
 - Top IR drop: VDD 4.18% and VSS 3.97% against 2%. The rebuilt top
   carries the denser mesh, which OpenROAD's own analysis put at 1.46%
   and 1.41%; its sign-off has not run.
