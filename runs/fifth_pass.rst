@@ -240,9 +240,55 @@ only compare the two grids with each other.
 7. Sign-off
 ===========
 
-The rebuilt top has not had a full sign-off run. Its rtl check, run alone,
-passes (section 2). The other sign-off figures of the top are still those
-of the fourth pass.
+``signoff run -j12 --record --out build/signoff-top-pass5
+signoff/bpe_top.toml`` ran in full on the rebuilt top (final databases of
+commit 334fc2e, with the final lane of commit 9462b08), drc included. The
+verdict is SIGNOFF FAIL: 25 checks pass, among them drc, lvs, rtl,
+equiv, gatesim, clocks, routing, grid, sdc and crossings; ir fails only
+because its pending row no longer has a miss under it; slack, electrical
+and levels are open. The run's figures are in ``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fifth pass
+     - Fourth pass (commit 9462b08)
+   * - Setup, func, SS
+     - -11.7 ps (6 endpoints, 39 ps in all)
+     - -125.6 ps (226 endpoints)
+   * - Hold, func, SS / TT / FF
+     - -9.4 / -18.8 / -32.0 ps (4 / 21 / 74 endpoints)
+     - -113.1 / -149.2 / -170.0 ps
+   * - Hold, shift, SS / TT / FF
+     - -26.1 / -18.8 / -32.0 ps (9 / 27 / 81 endpoints)
+     - same order as func
+   * - Slew pins over 0.32 ns, SS / TT / FF
+     - 127 / 40 / 45 (worst 0.543 ns)
+     - 582 / 113 / 73 (worst 0.604 ns)
+   * - Static drop, VDD / VSS, at the bumps
+     - 1.46% / 1.67%
+     - 4.18% / 3.97%
+   * - Clock-pin slew and port skew (clocks)
+     - pass
+     - pass
+   * - rtl
+     - pass
+     - 2,660 registers differ
+
+The worst hold paths at TT and FF run from ``u_ingest.store_data`` into
+the write data of box store SRAMs 0 and 2, the worst shift hold path
+from ``scan_in[97]`` into a pair queue's storage. The drc deck ran on 383
+of the die's 1,911 windows, drawn by the command. The drop of the top and
+the lane's own (1.077% and 0.989%) sum to 2.54% and 2.66%, within the 3%
+of the requirements.
+
+The flat timing on the same databases (``make flat-timing``, all six
+sessions) meets the 30 ps meeting for every lane at SS (8.6, 14.6, 16.1
+and 5.0 ps, against 75.9 ps for lane 1 before), every boundary setup path
+(worst +11.2 ps), and boundary hold to within -11.9 ps at FF, from lane
+1's sort unit into slice 1's count registers (``flat_timing.rst``,
+section 3).
 
 8. Next
 =======

@@ -103,32 +103,34 @@ Register port clocks held at 0        ``registers without a clock arrival``     
 3. Results
 ==========
 
-The table below is for the final netlists of the fourth pass with their
-extracted parasitics and the built clock trees: the lane after its repair
-round and the top rebuilt from its placement, both with the flow of commit
-9462b08. It gives the worst slack in ps over the four instances, from
-``make flat-timing`` with the script of this document (all six sessions
-ran to the end, 8 to 9.5 minutes each). In shift mode the functional
-paths have the 10 ns shift clock, so only the hold columns and the scan
-paths count there.
+The table below is for the final netlists of the fifth pass with their
+extracted parasitics and the built clock trees: the lane of commit
+9462b08 after its repair round, and the top rebuilt from synthesis with
+the flow of commit dd398f0 (final databases of commit 334fc2e). It gives
+the worst slack in ps over the four instances, from ``make flat-timing``
+with the script of this document (all six sessions ran to the end, 7 to
+11 minutes each, beside the top's sign-off run). In shift mode the functional paths have the 10 ns
+shift clock, so only the hold columns and the scan paths count there.
 
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 Corner  Mode  In      In      Out     Out     Lane inside  Lane inside  Top inside  Top inside
               setup   hold    setup   hold    setup        hold         setup       hold
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
-slow    func  -81.3   +94.5   +20.9   -125.5  +6.8         +28.2        -125.6      -113.1
-slow    shift +9029.8 +94.5   +9132.0 -125.5  +9118.0      +28.2        +638.4      -113.1
-fast    func  +320.3  -4.4    +348.9  -127.0  +336.9       +7.8         +197.2      -170.0
-fast    shift +9431.5 -4.4    +9460.0 -127.0  +9448.0      +7.8         +769.3      -170.0
-typical func  +167.5  +37.2   +263.5  -122.6  +253.1       +16.5        +95.2       -149.2
-typical shift +9278.6 +37.2   +9374.6 -122.6  +9364.2      +16.5        +723.7      -149.2
+slow    func  +185.8  +104.6  +11.2   -4.6    +6.8         +28.2        -11.7       -9.4
+slow    shift +9296.9 +104.6  +9122.3 -4.6    +9118.0      +28.2        +627.3      -9.4
+fast    func  +494.2  +29.9   +318.9  -11.9   +336.9       +7.8         +257.9      -32.0
+fast    shift +9605.3 +29.9   +9430.0 -11.9   +9448.0      +7.8         +761.3      -32.0
+typical func  +386.8  +59.4   +217.9  -5.0    +253.1       +16.5        +189.9      -18.8
+typical shift +9497.9 +59.4   +9329.0 -5.0    +9364.2      +16.5        +713.9      -18.8
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 
-The top's own slacks equal its sign-off figures (setup -125.6 ps at SS,
-hold -170.0 ps at FF). Hold in shift mode equals hold in func mode at
-every corner, since the tree and the worst paths are the same. The top's
-setup in shift mode is bound by the 888.89 ps limit on the crossings
-between ``clk_core`` and ``clk_reg``, not by the shift period.
+The top's own slacks equal the flow's final report of the same top (setup
+-11.7 ps at SS, hold -32.0 ps at FF, into box store SRAM 0's write data).
+Hold in shift mode equals hold in func mode at every corner. The worst
+boundary hold paths run out of ``u_lane1``'s sort unit into slice 1's
+count and read data registers (-11.9 ps at FF), and every boundary
+setup path meets. On the fourth-pass top the same table read -81.3 ps of
+boundary setup and -127.0 ps of boundary hold.
 
 The meeting of each lane's port registers with its slice's registers,
 slice mean less port mean in ps, is below. The limit of 30 ps is judged at
@@ -137,16 +139,16 @@ SS in func mode. Shift mode gives the same figures.
 ========= ====== ====== ======= =========
 Lane      SS     FF     TT      Result
 ========= ====== ====== ======= =========
-u_lane0   17.5   -10.1  -0.1    pass
-u_lane1   75.9   37.5   52.8    fails
-u_lane2   7.3    -6.2   -1.3    pass
-u_lane3   10.2   -8.7   -2.5    pass
+u_lane0   8.6    -4.7   0.3     pass
+u_lane1   14.6   -7.2   0.5     pass
+u_lane2   16.1   -3.8   3.3     pass
+u_lane3   5.0    -19.4  -11.1   pass
 ========= ====== ====== ======= =========
 
-The worst hold paths out of ``u_lane1`` and inside the top end on the fetch
-queue storage of slices 0 and 1, whose clock gates hang on branches of the
-top's tree that the global router had detoured (Fifth pass, section 4). The same branches put slice 1's mean 75.9 ps after lane 1's
-port registers.
+On the fourth-pass top lane 1 failed at 75.9 ps: slice 1's clock gates
+hung on branches of the top's tree whose nets the global router had
+detoured (Fifth pass, section 4). The rebuilt top routes every clock net
+resistance-aware, and all four lanes meet.
 
 In a flat session the constraints refer the top's port budgets to the
 register nearest the mean clock arrival over the lanes' registers as well,

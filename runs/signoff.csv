@@ -13,16 +13,16 @@ bpe_lane,synth_cells,42823
 bpe_lane,timed_endpoints,29516
 bpe_lane,wire_length_um,297991
 bpe_top,bench_frame_cycles,10047
-bpe_top,cell_area_um2,8029.47
+bpe_top,cell_area_um2,8747.11
 bpe_top,core_area_um2,184459
 bpe_top,die_area_um2,184982
 bpe_top,excepted_endpoints,538
 bpe_top,exceptions,20
-bpe_top,hold_slack_ns,-0.124326
+bpe_top,hold_slack_ns,-0.032002
 bpe_top,max_delays_ns,5.88889
 bpe_top,period_ns,0.88889
-bpe_top,power_mw,238.268
-bpe_top,setup_slack_ns,-0.233095
-bpe_top,synth_cells,37428
-bpe_top,timed_endpoints,44046
-bpe_top,wire_length_um,979452
+bpe_top,power_mw,242.047
+bpe_top,setup_slack_ns,-0.011721
+bpe_top,synth_cells,37545
+bpe_top,timed_endpoints,44078
+bpe_top,wire_length_um,962366

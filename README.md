@@ -18,26 +18,15 @@ planned size.
 
 Not signed off. Both levels have been routed and streamed to GDS. The
 lane of commit 9462b08 gives SIGNOFF OPEN with 23 checks passed in its
-full run (--record). The top of that commit, signed off without drc,
-mutants, coverage, bench and design for time, passes 17 checks; slack,
-electrical, rtl and ir miss, and levels reads open. Its figures below
-and in `signoff/pending` are the last sign-off figures of the top. The
-full top run of commit 403470c (SIGNOFF FAIL, drc clean) is the last
-with every check. The RTL is frozen at commit 48b0ef7. Figures name
-their run in `runs/README.rst`.
-
-The top is being taken again from synthesis (commits 7dabcab and
-dd398f0, recorded in the run record Fifth pass) with a keep hook that stops
-the register merge behind the rtl miss, a denser supply mesh for the IR
-miss, and a resistance-aware global route stage for the clock skew
-behind the hold misses. Its final global routes read setup -13.1 ps,
-hold -13.8 ps and 145 slew pins, against -131.6 ps, -161.6 ps and 435
-for the top of commit 9462b08.
-Its detailed route finished with no violation in 70 minutes on 14
-threads, and the flow's own final report, on its extracted parasitics,
-reads setup -11.7 ps (30 endpoints, TNS -0.25 ns) and hold -31.7 ps at
-FF (86 endpoints, worst into a box store SRAM input), against -125.6 ps
-and -167.1 ps for the top of commit 9462b08. It has not been signed off.
+full run (--record). The top, rebuilt from synthesis with the flow of
+commit dd398f0 (final databases of commit 334fc2e), gives SIGNOFF FAIL
+in its full run with drc (--record): 25 checks pass, among them drc,
+lvs, rtl, equiv, gatesim and clocks; slack, electrical and levels are
+open; ir fails only because its pending row, which the rebuilt top no
+longer needs, was still listed in that run (the row is now removed). The
+RTL is frozen at commit 48b0ef7. Figures name their run in
+`runs/README.rst`; the fifth pass is recorded in the run record Fifth
+pass.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -45,42 +34,32 @@ SRAMs; the independent testbench, whose twelve runs pass at both levels
 with coverage and mutants; constraints by mode; scan insertion with every
 chain flushed by simulation on the final databases of both levels; the
 four-state reset simulation; both levels to GDS with sign-off runs;
-the top's functional checks on its final netlist (gatesim, equiv, lvs);
-the top's clock-pin slew and port skew; the project's own target checks
-and the flat timing script, each seen to fail on a bad input, the flat
-timing now at every corner and mode; `make signoff`; CI with coverage;
-the RTL freeze.
+the top's functional checks on its final netlist (gatesim, equiv, lvs,
+rtl); the top's clock-pin slew and port skew; the top's IR drop (1.46%
+and 1.67% against its 2%); the meeting of every lane's port registers
+with its slice within 30 ps in the flat timing; the project's own target
+checks, all passing, and the flat timing script, each seen to fail on a
+bad input; `make signoff`; CI with coverage; the RTL freeze.
 
-Open (each sign-off miss has a row in `signoff/pending` with its figure,
-from the top of commit 9462b08):
+Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Top timing at sign-off: setup -125.6 ps at SS (226 endpoints), hold
-  -113.1 ps at SS, -149.2 ps at TT and -170.0 ps at FF, and 582 slew
-  pins at SS. The hold misses sit behind branches of the top's tree
-  whose nets the global router had detoured (Fifth pass,
-  section 4); the rebuilt top's global routes no longer show them.
-- Top tree: lanes 0, 2 and 3 meet their slices within 30 ps at SS
-  (17.5, 7.3 and 10.2 ps) and lane 1 does not (75.9 ps, slice 1 late,
-  behind the same branches).
-- Top `rtl`: closed on the rebuilt top. `signoff run --only rtl` on its
-  final netlist proves every register against the RTL (the fourth pass
-  had 2,660 that differed, from a register merge the keep hook now
-  stops); its pending row is removed.
-- Top IR drop: VDD 4.18% and VSS 3.97% against 2%. The rebuilt top
-  carries the denser mesh, which OpenROAD's own analysis put at 1.46%
-  and 1.41%; its sign-off has not run.
+- Top timing at sign-off (top of commit 334fc2e): setup -11.7 ps at SS
+  (6 endpoints); hold -9.4 ps at SS, -18.8 ps at TT and -32.0 ps at FF
+  in func (worst into the write data of box store SRAMs 0 and 2), and
+  -26.1 ps at SS in shift (from `scan_in[97]`); 127 slew pins at SS, 40
+  at TT and 45 at FF. The fourth-pass top read -125.6 ps, -170.0 ps and
+  582. The flow has no repair round after the top's detailed route yet.
 - Lane: setup -5.2 ps on 2 input paths and port-register skew of 51.9 ps
   against 44.4 ps, both behind one long net of the lane's tree that also
   carries the sort SRAMs' clock buffers; IR drop 1.077% against the
   lane's share of 1.0%, at rows east of a box SRAM that cuts an M5 strap
   pair; its `rtl` random runs differ in cycle 0 only, from a register
   that synthesis merges from three words (traced, not a functional
-  fault). A lane grid with M5 straps at 3.6 um gave 0.61% and 0.57% in
-  OpenROAD's own analysis; it needs the lane rebuilt from its floorplan.
-- Flat timing of the top of commit 9462b08 (all six corner and mode
-  sessions): boundary setup down to -81.3 ps at SS (into `u_lane0`) and
-  hold down to -127.0 ps at FF (out of `u_lane1` into the late fetch
-  queue storage); lane insides +6.8 ps setup and +7.8 ps hold.
+  fault).
+- Flat timing of the top of commit 334fc2e (all six corner and mode
+  sessions): every boundary setup path meets (worst +11.2 ps); boundary
+  hold down to -11.9 ps at FF (out of `u_lane1`'s sort unit into slice
+  1); lane insides +6.8 ps setup and +7.8 ps hold.
 
 ## Targets and results
 
@@ -90,7 +69,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -5.2 ps, hold +2.7 ps; top setup -125.6 ps at SS, hold -113.1 ps at SS and -170.0 ps at FF (extracted, commit 9462b08, run without drc) | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -5.2 ps, hold +2.7 ps (commit 9462b08); top setup -11.7 ps at SS, hold -9.4 ps at SS and -32.0 ps at FF (extracted, commit 334fc2e, full run) | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
@@ -98,12 +77,12 @@ is an estimate.
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
 | Partition utilization | 52% | 52.08% (routed lane after its repair round, commit 9462b08) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 8.97% overall, lane 9.70%, top 6.61% (final databases, commit 9462b08) | `make targets` |
-| Static IR drop | within 3% per rail | summed over the levels VDD 5.257%, VSS 4.957% (fail); lane 1.077% and 0.989%, top 4.181% and 3.967% (commit 9462b08) | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 349; all flushed on the final databases (commit 9462b08) | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (commit 9462b08) | `make targets` |
+| SLVT share | at most 32% of cells | 8.97% overall, lane 9.70%, top 6.59% (final databases, lane of commit 9462b08, top of commit 334fc2e) | `make targets` |
+| Static IR drop | within 3% per rail | summed over the levels VDD 2.540%, VSS 2.663%; lane 1.077% and 0.989% (commit 9462b08), top 1.46% and 1.67% (commit 334fc2e) | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 350; all flushed on the final databases (lane of commit 9462b08, top of commit 334fc2e) | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of commit 9462b08, top of commit 334fc2e) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
-| Top size estimate | 16,000 cells, 7 SRAMs | about 37,200 cells of its own, 7 SRAMs | `runs/first_synthesis.rst` |
+| Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff` mutants |
 
