@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
-        top-cts top-grt top-route top-final top-signoff top-bumps top-images-final
+        top-cts top-grt top-route top-eco top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
 # bpe_lane
@@ -118,6 +118,11 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_
 
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG)
 
+TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
+                 $(TOP_FLOW)/flow.sdc $(CURDIR)/flow/common/eco.tcl \
+                 $(CURDIR)/flow/common/port_buffers.tcl \
+                 $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
+
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
                    $(TOP_FLOW)/final_pre.tcl $(LANE_RESULTS)/6_final.gds
 
@@ -162,11 +167,22 @@ top-grt: top-cts
 TOP_ROUTE_THREADS = 14
 
 top-route: top-grt
-	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
+	$(STAGE) $(TOP_RESULTS)/5_3_fillcell.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) \
-	             do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	             do-5_2_route do-5_3_fillcell"
 
-top-final: top-route lane-final
+# Repair round on the routed top, as the lane's, on its extracted
+# parasitics and the final lane views that sign-off reads: slew, setup,
+# and hold up to its buffer limit, then a full detailed route.
+top-eco: top-route lane-views-final
+	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ECO_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	             RUN_LOG_NAME_STEM=5_4_eco"
+	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
+	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
+	           && cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc"
+
+top-final: top-eco lane-final
 	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS)" $(TOP_FINAL_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) do-finish && $(TOP_LAYOUT_ORFS) do-gds"
 

@@ -2,8 +2,8 @@
 # eco.tcl : repair round on the routed database
 # ============================================================================
 
-# Run through ORFS 'make run' on the detailed route's 5_3_fillcell.odb. It
-# writes 5_4_eco.odb and 5_4_eco.sdc. The repair reads
+# Run through ORFS 'make run' on the detailed route's 5_3_fillcell.odb, at
+# either level. It writes 5_4_eco.odb and 5_4_eco.sdc. The repair reads
 # the extracted parasitics, and the nets that it changes have none until
 # they are routed, since the resizer refuses extracted and estimated
 # parasitics side by side (EST-0104). Its edits therefore stay local, and
@@ -58,7 +58,11 @@ eco_report edited
 
 repair_design_helper
 eco_report design
-repair_timing_helper
+# A hold repair that reaches its buffer limit stops with an error
+# (RSZ-0060), and what it has inserted by then stays.
+if {[catch {repair_timing_helper} message]} {
+    puts "eco: repair stopped: $message"
+}
 eco_report timing
 
 # ----------------------------------------------------------------------------
@@ -74,7 +78,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # The detailed router routes every net that has guides, over any wires
 # left in place, so every signal wire goes and the block is routed again
-# from the guides that the global router has brought up to date.
+# from the guides that the global router has brought up to date. Keeping
+# the wires of the nets that the round left alone and clearing their
+# guides was tried: on a lane with 22 nets unrouted (125 guides) the
+# first iteration read 33 violations at 40% (stopped there), but on the
+# top after a repair of 535 buffers it read 295,349 at 10%, with 21 GB
+# and rising, and was stopped.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

@@ -114,7 +114,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make lane-final`, `make top-final` | One level to GDS |
-| `make lane-eco` | Repair round on the routed lane (`5_4_eco.odb`), which the final stage reads |
+| `make lane-eco`, `make top-eco` | Repair round on the routed level (`5_4_eco.odb`), which the final stage reads |
 | `make lane-signoff`, `make top-signoff` | A level to GDS, then its full `signoff run` |
 | `make targets` | Utilization, channels, SLVT share, IR drop over both levels, scan structure, M6 bands, four-state |
 | `make targets-fault` | Each of those checks on a damaged input, which it must fail |
