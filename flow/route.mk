@@ -103,14 +103,14 @@ TOP_ROUTE_VIEWS = LANE_VIEWS=$(LANE_WORK)/views/route
 TOP_LAYOUT_CONFIG = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layout.mk
 
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-                 $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc \
+                 $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/func.sdc $(TOP_FLOW)/tree.sdc \
                  $(TOP_FLOW)/tree_pre.tcl $(CURDIR)/flow/common/tree_pre.tcl \
                  $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl $(CURDIR)/flow/common/balance.tcl \
                  $(CURDIR)/flow/common/leaves.tcl \
                  $(CURDIR)/flow/common/tree_post.tcl \
                  $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
 
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) \
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
                  $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl $(TOP_FLOW)/grt_repair.tcl \
                  $(TOP_FLOW)/grt_spef.tcl \
                  $(CURDIR)/flow/common/rebalance.tcl \
@@ -119,7 +119,7 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG)
 
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
-                 $(TOP_FLOW)/flow.sdc $(CURDIR)/flow/common/eco.tcl \
+                 $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/tree.sdc $(CURDIR)/flow/common/eco.tcl \
                  $(CURDIR)/flow/common/port_buffers.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 

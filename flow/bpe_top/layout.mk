@@ -32,7 +32,7 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/tree_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/tree_post.tcl
-export TREE_SDC_FILE          = $(TOP_FLOW_DIR)/flow.sdc
+export TREE_SDC_FILE          = $(TOP_FLOW_DIR)/tree.sdc
 
 # ----------------------------------------------------------------------------
 # Final stage

@@ -43,6 +43,13 @@ proc ungated_leaf {block buffer source} {
 # Each SRAM gets a buffer of the leaf kind beside its clock pin, fed from
 # the net above the nearest ungated leaf. Hung on a leaf net directly, the
 # SRAMs lay up to 100 um of wire on it and saw up to 370 ps of clock slew.
+# Hung on the net above the leaf itself, five SRAM buffers stretched that
+# net to 260 um and 71 fF, and the lane's port registers on its leaves came
+# up to 51 ps after the mean arrival. The SRAM buffers therefore hang on a
+# branch of their own: a copy of that net's driver, fed from the driver's
+# own input and placed beside it, so that they stay at the depth of the
+# leaves and the leaves' net carries leaves alone.
+set branches [dict create]
 set dbu [$block getDbUnitsPerMicron]
 set gap [expr {round(3.0 * $dbu)}]
 set index 0
@@ -77,6 +84,43 @@ foreach entry $::sram_clock_pins {
         }
     }
     set master [$nearest getMaster]
+    set driver "NULL"
+    foreach parent_pin [$parent getITerms] {
+        if {[$parent_pin isOutputSignal]} {
+            set driver [$parent_pin getInst]
+        }
+    }
+    if {$driver ne "NULL"} {
+        if {![dict exists $branches [$parent getName]]} {
+            set above "NULL"
+            foreach driver_pin [$driver getITerms] {
+                if {[$driver_pin isInputSignal]} {
+                    set above [$driver_pin getNet]
+                }
+            }
+            set branch_index [dict size $branches]
+            set branch     [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_branch_${branch_index}_$source"]
+            set branch_net [odb::dbNet_create $block "clknet_sram_branch_${branch_index}_$source"]
+            $branch_net setSigType CLOCK
+            foreach branch_pin [$branch getITerms] {
+                set mterm [$branch_pin getMTerm]
+                if {[$mterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[$mterm getIoType] eq "INPUT"} {
+                    $branch_pin connect $above
+                } else {
+                    $branch_pin connect $branch_net
+                }
+            }
+            lassign [$driver getLocation] dx dy
+            $branch setLocation $dx $dy
+            $branch setPlacementStatus PLACED
+            puts "tree_post: [$branch getName] beside [$driver getName], fed from [$above getName]"
+            dict set branches [$parent getName] $branch_net
+        }
+        set parent [dict get $branches [$parent getName]]
+    }
     set name   "clkbuf_sram_${index}_$source"
     set buffer [odb::dbInst_create $block $master $name]
     set net    [odb::dbNet_create $block "clknet_sram_${index}_$source"]
