@@ -355,6 +355,54 @@ and lanes included, and utilization is taken over the core.
      - 0
      - 109,031
      - 59%
+   * - top-eco-1
+     - 5c89015
+     - bpe_top
+     - Repair round on the routed top of top-route-5 (535 buffers) and a
+       full detailed route (66 min, 14 threads), 0 violations; extracted
+       after the round, both corners
+     - -3.2
+     - n/a
+     - -1.3
+     - n/a
+     - 0
+     - 109,070
+     - 59%
+   * - lane-grt-2
+     - d8e9730
+     - bpe_lane
+     - Floorplan to global route with M5 straps at 3.6 um and the SRAM
+       clock branch; port registers -19.8 to +20.3 ps about their mean
+     - -0.9
+     - n/a
+     - +23.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - lane-route-3
+     - d8e9730
+     - bpe_lane
+     - Detailed route, 0 violations; extracted, before the repair round
+     - -18.9
+     - -27.5
+     - +7.7
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - lane-eco-2
+     - d8e9730
+     - bpe_lane
+     - Repair round and a full detailed route (54 min, 8 threads), 0
+       violations; extracted after the round
+     - -40.7
+     - n/a
+     - +0.3
+     - n/a
+     - 0
+     - 10,599
+     - 52%
 
 2. Records
 ==========
@@ -395,3 +443,7 @@ The runs that decided something have a record of their own.
      - The top from synthesis with the supply mesh and the keep hook,
        the clock nets detoured by the global router, and the
        resistance-aware global route stage
+   * - ``sixth_pass.rst``
+     - The top's repair round after routing, detailed routing with kept
+       wires, the lane's grid and SRAM clock branch, and both levels'
+       sign-off

@@ -103,34 +103,39 @@ Register port clocks held at 0        ``registers without a clock arrival``     
 3. Results
 ==========
 
-The table below is for the final netlists of the fifth pass with their
+The table below is for the final netlists of the sixth pass with their
 extracted parasitics and the built clock trees: the lane of commit
-9462b08 after its repair round, and the top rebuilt from synthesis with
-the flow of commit dd398f0 (final databases of commit 334fc2e). It gives
-the worst slack in ps over the four instances, from ``make flat-timing``
-with the script of this document (all six sessions ran to the end, 7 to
-11 minutes each, beside the top's sign-off run). In shift mode the functional paths have the 10 ns
+9462b08 after its repair round, and the top of the fifth pass (rebuilt
+from synthesis with the flow of commit dd398f0) after its own repair
+round of commit 5c89015. It gives the worst slack in ps over the four
+instances, from ``make flat-timing`` with the script of this document
+(all six sessions ran to the end, 7 to 9 minutes each, beside the
+top's sign-off run). In shift mode the functional paths have the 10 ns
 shift clock, so only the hold columns and the scan paths count there.
 
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 Corner  Mode  In      In      Out     Out     Lane inside  Lane inside  Top inside  Top inside
               setup   hold    setup   hold    setup        hold         setup       hold
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
-slow    func  +185.8  +104.6  +11.2   -4.6    +6.8         +28.2        -11.7       -9.4
-slow    shift +9296.9 +104.6  +9122.3 -4.6    +9118.0      +28.2        +627.3      -9.4
-fast    func  +494.2  +29.9   +318.9  -11.9   +336.9       +7.8         +257.9      -32.0
-fast    shift +9605.3 +29.9   +9430.0 -11.9   +9448.0      +7.8         +761.3      -32.0
-typical func  +386.8  +59.4   +217.9  -5.0    +253.1       +16.5        +189.9      -18.8
-typical shift +9497.9 +59.4   +9329.0 -5.0    +9364.2      +16.5        +713.9      -18.8
+slow    func  +194.8  +104.4  +28.4   -3.6    +6.9         +28.2        +1.8        +27.6
+slow    shift +9305.9 +104.4  +9139.6 -3.6    +9118.0      +28.2        +627.7      +27.6
+fast    func  +501.6  +29.9   +319.8  -5.3    +336.9       +7.8         +254.9      -1.3
+fast    shift +9612.7 +29.9   +9430.9 -5.3    +9448.0      +7.8         +761.9      -1.3
+typical func  +394.5  +59.3   +219.0  -3.9    +253.1       +16.5        +187.1      +14.4
+typical shift +9505.6 +59.3   +9330.1 -3.9    +9364.2      +16.5        +714.4      +14.4
 ======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
 
-The top's own slacks equal the flow's final report of the same top (setup
--11.7 ps at SS, hold -32.0 ps at FF, into box store SRAM 0's write data).
-Hold in shift mode equals hold in func mode at every corner. The worst
-boundary hold paths run out of ``u_lane1``'s sort unit into slice 1's
-count and read data registers (-11.9 ps at FF), and every boundary
-setup path meets. On the fourth-pass top the same table read -81.3 ps of
-boundary setup and -127.0 ps of boundary hold.
+The top's own slacks equal its sign-off figures in func mode (setup
+passes, hold -1.3 ps at FF). Hold in shift mode equals hold in func mode
+at every corner here, since the top's shift misses at sign-off start at
+the scan_in ports, which this script does not time (it counts paths
+between registers, SRAMs and clock gates). The worst boundary hold paths
+run out of the lanes' sort units into the slices' count and read data
+registers (-5.3 ps at FF), and every boundary setup path meets. Before
+the repair round (fifth pass, final databases of commit 334fc2e) the
+same table read top setup -11.7 ps, top hold -32.0 ps and boundary hold
+-11.9 ps; on the fourth-pass top it read -81.3 ps of boundary setup and
+-127.0 ps of boundary hold.
 
 The meeting of each lane's port registers with its slice's registers,
 slice mean less port mean in ps, is below. The limit of 30 ps is judged at
@@ -139,16 +144,20 @@ SS in func mode. Shift mode gives the same figures.
 ========= ====== ====== ======= =========
 Lane      SS     FF     TT      Result
 ========= ====== ====== ======= =========
-u_lane0   8.6    -4.7   0.3     pass
-u_lane1   14.6   -7.2   0.5     pass
-u_lane2   16.1   -3.8   3.3     pass
-u_lane3   5.0    -19.4  -11.1   pass
+u_lane0   8.7    -4.6   0.4     pass
+u_lane1   14.6   -7.3   0.4     pass
+u_lane2   16.0   -3.8   3.2     pass
+u_lane3   5.2    -19.2  -11.0   pass
 ========= ====== ====== ======= =========
 
 On the fourth-pass top lane 1 failed at 75.9 ps: slice 1's clock gates
 hung on branches of the top's tree whose nets the global router had
 detoured (Fifth pass, section 4). The rebuilt top routes every clock net
-resistance-aware, and all four lanes meet.
+resistance-aware, and all four lanes meet, before its repair round (8.6,
+14.6, 16.1 and 5.0 ps) and after it.
+
+The lane rebuilt in the sixth pass (commit d8e9730) has not been timed
+flat: the top has not yet been built on it.
 
 In a flat session the constraints refer the top's port budgets to the
 register nearest the mean clock arrival over the lanes' registers as well,

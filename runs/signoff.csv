@@ -1,28 +1,28 @@
 name,figure,value
 bpe_lane,bench_frame_cycles,10047
-bpe_lane,cell_area_um2,6321.04
+bpe_lane,cell_area_um2,6306.55
 bpe_lane,core_area_um2,20379.3
 bpe_lane,die_area_um2,21018.5
 bpe_lane,excepted_endpoints,0
 bpe_lane,exceptions,4
-bpe_lane,hold_slack_ns,0.002743
+bpe_lane,hold_slack_ns,0.000627
 bpe_lane,period_ns,0.88889
-bpe_lane,power_mw,42.8771
-bpe_lane,setup_slack_ns,-0.005208
+bpe_lane,power_mw,42.8188
+bpe_lane,setup_slack_ns,-0.039523
 bpe_lane,synth_cells,42823
 bpe_lane,timed_endpoints,29516
-bpe_lane,wire_length_um,297991
+bpe_lane,wire_length_um,297672
 bpe_top,bench_frame_cycles,10047
-bpe_top,cell_area_um2,8747.11
+bpe_top,cell_area_um2,8786.64
 bpe_top,core_area_um2,184459
 bpe_top,die_area_um2,184982
 bpe_top,excepted_endpoints,538
 bpe_top,exceptions,20
-bpe_top,hold_slack_ns,-0.032002
+bpe_top,hold_slack_ns,-0.025252
 bpe_top,max_delays_ns,5.88889
 bpe_top,period_ns,0.88889
-bpe_top,power_mw,242.047
-bpe_top,setup_slack_ns,-0.011721
+bpe_top,power_mw,242.067
+bpe_top,setup_slack_ns,0.001775
 bpe_top,synth_cells,37545
 bpe_top,timed_endpoints,44078
-bpe_top,wire_length_um,962366
+bpe_top,wire_length_um,960862

@@ -16,50 +16,70 @@ planned size.
 
 ## Status
 
-Not signed off. Both levels have been routed and streamed to GDS. The
-lane of commit 9462b08 gives SIGNOFF OPEN with 23 checks passed in its
-full run (--record). The top, rebuilt from synthesis with the flow of
-commit dd398f0 (final databases of commit 334fc2e), gives SIGNOFF FAIL
-in its full run with drc (--record): 25 checks pass, among them drc,
-lvs, rtl, equiv, gatesim and clocks; slack, electrical and levels are
-open; ir fails only because its pending row, which the rebuilt top no
-longer needs, was still listed in that run (the row is now removed). The
-RTL is frozen at commit 48b0ef7. Figures name their run in
-`runs/README.rst`; the fifth pass is recorded in the run record Fifth
-pass.
+Not signed off. Both levels have been routed and streamed to GDS and
+signed off in full runs with drc (--record); the figures of each run are
+in `runs/signoff.csv`, and each run names its commit below.
+
+- Top: the fifth-pass top (rebuilt from synthesis, commit 334fc2e) with
+  its repair round after routing (commit 5c89015), around the lane of
+  commit 9462b08. SIGNOFF FAIL with 26 checks passed, among them drc,
+  lvs, rtl, equiv, gatesim, clocks and ir; setup meets at every corner;
+  slack (hold), electrical (slew) and levels are open, and slack failed
+  in that run only because its setup row in `signoff/pending` had no miss
+  left under it (the row is now removed).
+- Lane: rebuilt in the sixth pass with M5 straps at 3.6 um and the SRAM
+  clock branch (commit d8e9730). SIGNOFF FAIL with 23 checks passed,
+  among them drc, lvs, gatesim and electrical; its IR drop (0.69% and
+  0.79%) and port-register skew now pass, and ir and clocks failed in
+  that run only because their pending rows had no miss left under them
+  (removed); slack and rtl are open.
+- The top has not yet been built on the lane of commit d8e9730. The new
+  lane's abstract is the same file and its views put the port registers'
+  mean arrival within 0.5 ps of the old lane's, and the top's synthesis
+  gives the same netlist with them, so the top is to be taken again from
+  its tree.
+
+The RTL is frozen at commit 48b0ef7. Figures name their run in
+`runs/README.rst`; the passes are recorded in the run records Fifth pass
+and Sixth pass.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
 SRAMs; the independent testbench, whose twelve runs pass at both levels
 with coverage and mutants; constraints by mode; scan insertion with every
 chain flushed by simulation on the final databases of both levels; the
-four-state reset simulation; both levels to GDS with sign-off runs;
-the top's functional checks on its final netlist (gatesim, equiv, lvs,
-rtl); the top's clock-pin slew and port skew; the top's IR drop (1.46%
-and 1.67% against its 2%); the meeting of every lane's port registers
-with its slice within 30 ps in the flat timing; the project's own target
-checks, all passing, and the flat timing script, each seen to fail on a
-bad input; `make signoff`; CI with coverage; the RTL freeze.
+four-state reset simulation; both levels to GDS with full sign-off runs;
+the functional checks of both levels on their final netlists (gatesim,
+equiv, lvs; rtl at the top); clock-pin slew and port skew at both
+levels; IR drop at both levels (top 1.46% and 1.67% against its 2%, lane
+0.69% and 0.79% against its 1%); setup at the top; the meeting of every
+lane's port registers with its slice within 30 ps in the flat timing;
+the project's own target checks, all passing, and the flat timing
+script, each seen to fail on a bad input; `make signoff`; CI with
+coverage; the RTL freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Top timing at sign-off (top of commit 334fc2e): setup -11.7 ps at SS
-  (6 endpoints); hold -9.4 ps at SS, -18.8 ps at TT and -32.0 ps at FF
-  in func (worst into the write data of box store SRAMs 0 and 2), and
-  -26.1 ps at SS in shift (from `scan_in[97]`); 127 slew pins at SS, 40
-  at TT and 45 at FF. The fourth-pass top read -125.6 ps, -170.0 ps and
-  582. The flow has no repair round after the top's detailed route yet.
-- Lane: setup -5.2 ps on 2 input paths and port-register skew of 51.9 ps
-  against 44.4 ps, both behind one long net of the lane's tree that also
-  carries the sort SRAMs' clock buffers; IR drop 1.077% against the
-  lane's share of 1.0%, at rows east of a box SRAM that cuts an M5 strap
-  pair; its `rtl` random runs differ in cycle 0 only, from a register
+- Top hold (commit 5c89015): -1.3 ps at FF on one endpoint in func; in
+  shift -25.3 ps at SS, -16.1 ps at TT and -19.6 ps at FF on 5 to 8
+  endpoints, the worst from scan_in ports, whose paths the flow's
+  constraints had left false. `flow/bpe_top/tree.sdc` now times their
+  hold from the tree stage on; not yet run through the flow.
+- Top slew (commit 5c89015): 92 pins at SS, 33 at TT and 52 at FF over
+  0.32 ns; the worst on nets of 110 to 115 um driven by a BUFx3 placement
+  buffer, which the repair round on extracted parasitics did not buffer.
+- Lane setup (commit d8e9730): -39.5 ps at SS on 16 endpoints, the worst
+  from an input through five hold buffers that the lane's repair round
+  inserted on unrouted nets; output budget -2.2 ps on one scan output in
+  func mode. The previous lane (commit 9462b08) read -5.2 ps.
+- Lane `rtl`: the random runs differ in cycle 0 only, from a register
   that synthesis merges from three words (traced, not a functional
   fault).
-- Flat timing of the top of commit 334fc2e (all six corner and mode
-  sessions): every boundary setup path meets (worst +11.2 ps); boundary
-  hold down to -11.9 ps at FF (out of `u_lane1`'s sort unit into slice
-  1); lane insides +6.8 ps setup and +7.8 ps hold.
+- Flat timing of the top of commit 5c89015 with the lane of commit
+  9462b08 (all six corner and mode sessions): every boundary setup path
+  meets (worst +28.4 ps), boundary hold down to -5.3 ps at FF, top hold
+  -1.3 ps at FF, lane insides +6.9 ps setup and +7.8 ps hold; every lane
+  meets its slice (5.2 to 16.0 ps at SS).
 
 ## Targets and results
 
@@ -69,18 +89,18 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -5.2 ps, hold +2.7 ps (commit 9462b08); top setup -11.7 ps at SS, hold -9.4 ps at SS and -32.0 ps at FF (extracted, commit 334fc2e, full run) | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -39.5 ps, hold +0.6 ps (commit d8e9730); top setup +1.8 ps, hold -1.3 ps in func at FF and -25.3 ps in shift at SS (commit 5c89015); extracted, full runs | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
 | Pair stream delays | 355 ps | in the top's SDC | `signoff` sdc |
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
-| Partition utilization | 52% | 52.08% (routed lane after its repair round, commit 9462b08) | `make targets` |
+| Partition utilization | 52% | 52.01% (routed lane after its repair round, commit d8e9730) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 8.97% overall, lane 9.70%, top 6.59% (final databases, lane of commit 9462b08, top of commit 334fc2e) | `make targets` |
-| Static IR drop | within 3% per rail | summed over the levels VDD 2.540%, VSS 2.663%; lane 1.077% and 0.989% (commit 9462b08), top 1.46% and 1.67% (commit 334fc2e) | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 350; all flushed on the final databases (lane of commit 9462b08, top of commit 334fc2e) | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of commit 9462b08, top of commit 334fc2e) | `make targets` |
+| SLVT share | at most 32% of cells | 9.05% overall, lane 9.80%, top 6.64% (final databases, lane of commit d8e9730, top of commit 5c89015) | `make targets` |
+| Static IR drop | within 3% per rail | summed over the levels VDD 2.158%, VSS 2.467%; lane 0.69% and 0.79% (commit d8e9730), top 1.46% and 1.67% (commit 5c89015) | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 350; all flushed on the final databases (lane of commit d8e9730, top of commit 5c89015) | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of commit d8e9730, top of commit 5c89015) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
@@ -103,8 +123,10 @@ level, and the four-state simulation.
 
     make signoff
 
-rebuilds both levels to GDS from a clean checkout (about seven hours on
-8 threads), runs `signoff run` at each level, then the scan flush of the
+rebuilds both levels to GDS from a clean checkout (about nine hours by
+the stage times of the fifth and sixth passes, the top's detailed routes on 14
+threads and the rest on 8; the sign-off runs and checks take about two
+and a half more), runs `signoff run` at each level, then the scan flush of the
 final databases, the four-state simulation, the target checks and the
 flat timing. Every step runs even when an earlier one fails, and the
 target fails if any did.
