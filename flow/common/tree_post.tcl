@@ -36,6 +36,26 @@ proc ungated_leaf {block buffer source} {
     return 0
 }
 
+# A clock buffer of the given master, with its input on the given net and
+# its output on a new clock net. Returns the buffer and the net.
+proc clock_buffer {block master inst_name net_name input} {
+    set buffer [odb::dbInst_create $block $master $inst_name]
+    set net    [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            $pin connect $input
+        } else {
+            $pin connect $net
+        }
+    }
+    return [list $buffer $net]
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
@@ -99,20 +119,8 @@ foreach entry $::sram_clock_pins {
                 }
             }
             set branch_index [dict size $branches]
-            set branch     [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_branch_${branch_index}_$source"]
-            set branch_net [odb::dbNet_create $block "clknet_sram_branch_${branch_index}_$source"]
-            $branch_net setSigType CLOCK
-            foreach branch_pin [$branch getITerms] {
-                set mterm [$branch_pin getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL"} {
-                    continue
-                }
-                if {[$mterm getIoType] eq "INPUT"} {
-                    $branch_pin connect $above
-                } else {
-                    $branch_pin connect $branch_net
-                }
-            }
+            lassign [clock_buffer $block [$driver getMaster] "clkbuf_sram_branch_${branch_index}_$source" \
+                         "clknet_sram_branch_${branch_index}_$source" $above] branch branch_net
             lassign [$driver getLocation] dx dy
             $branch setLocation $dx $dy
             $branch setPlacementStatus PLACED
@@ -121,21 +129,8 @@ foreach entry $::sram_clock_pins {
         }
         set parent [dict get $branches [$parent getName]]
     }
-    set name   "clkbuf_sram_${index}_$source"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block "clknet_sram_${index}_$source"]
-    $net setSigType CLOCK
-    foreach buffer_pin [$buffer getITerms] {
-        set mterm [$buffer_pin getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-            $buffer_pin connect $parent
-        } else {
-            $buffer_pin connect $net
-        }
-    }
+    set name "clkbuf_sram_${index}_$source"
+    lassign [clock_buffer $block $master $name "clknet_sram_${index}_$source" $parent] buffer net
     $iterm connect $net
 
     # Outside the SRAM edge that holds the pin, left to legalisation
