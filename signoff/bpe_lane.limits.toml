@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram7_256x32 = 1.5
 macro_mw.fakeram_256x128 = 3.0
+
+# Outline frozen with the RTL: die 114.48 x 183.60 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21019

@@ -71,3 +71,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 16000
+
+# Outline frozen with the RTL: die 483.84 x 382.32 um, four lanes above the strip
+[[goal]]
+figure = "die_area_um2"
+max = 184982
