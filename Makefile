@@ -41,7 +41,8 @@ LANE_SETTINGS = $(NUM_CORES) $(DONT_USE) $(LANE_RTL) $(SCAN_CHAINS)
 LANE_SYNTH_INPUTS = $(LANE_RTL) \
                     $(addprefix $(CURDIR)/rtl/,bpe_sram_256x32.sv bpe_sram_256x128.sv \
                                                bpe_clock_gate.sv bpe_sync.sv) \
-                    $(LANE_FLOW)/synth.mk $(LANE_FLOW)/flow.sdc $(LANE_FLOW)/func.sdc
+                    $(LANE_FLOW)/synth.mk $(LANE_FLOW)/synth_words.tcl \
+                    $(LANE_FLOW)/flow.sdc $(LANE_FLOW)/func.sdc
 
 LANE_FLOORPLAN_INPUTS = $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.sdc \
                         $(LANE_FLOW)/config.mk $(LANE_FLOW)/pins.tcl \

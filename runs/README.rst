@@ -447,3 +447,6 @@ The runs that decided something have a record of their own.
      - The top's repair round after routing, detailed routing with kept
        wires, the lane's grid and SRAM clock branch, and both levels'
        sign-off
+   * - ``lane_rtl.rst``
+     - The lane's array registers kept one word each in synthesis, and
+       its rtl check proved in full

@@ -32,3 +32,7 @@ export CORNER         = WC
 export ASAP7_USE_VT  ?= LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS     = -noabc
+
+# Each word of an array register keeps its own flops and name
+# (synth_words.tcl).
+export SYNTH_CANONICALIZE_TCL = $(LANE_FLOW_DIR)/synth_words.tcl
