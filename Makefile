@@ -197,6 +197,23 @@ clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
 # ============================================================================
+# Integration tables
+# ============================================================================
+
+# Port groups, supply pins and lane placement of the final databases, for
+# the integration notes
+PIN_MAP_LANE_DB ?= $(LANE_RESULTS)/6_final.odb
+PIN_MAP_TOP_DB  ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: pin-map
+pin-map:
+	@mkdir -p $(CURDIR)/build/pin_map
+	PIN_MAP_DB=$(PIN_MAP_LANE_DB) PIN_MAP_OUT=$(CURDIR)/build/pin_map/bpe_lane.rst \
+	  $(OPENROAD) $(CURDIR)/flow/common/pin_map.tcl
+	PIN_MAP_DB=$(PIN_MAP_TOP_DB) PIN_MAP_OUT=$(CURDIR)/build/pin_map/bpe_top.rst \
+	  $(OPENROAD) $(CURDIR)/flow/common/pin_map.tcl
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

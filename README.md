@@ -144,6 +144,7 @@ Other targets:
 | `make scan-sim`, `make scan-sim-final` | Shift simulation of every chain of both levels |
 | `make fourstate` | Four-state reset simulation of both levels (Icarus) |
 | `make top-bumps` | Writes the bump feed points of `signoff/bpe_top.toml` |
+| `make pin-map` | Port groups, supply pins and lane placement of the final databases, as tables for the integration notes (`build/pin_map/`) |
 | `python3 model/bpe_perf.py` | Cycle budget from the performance model |
 
 Each project check has a fault target (`targets-fault`, `scan-sim-fault`,
@@ -166,4 +167,5 @@ pytest.
 | `doc/spec.rst` | Specification: phases, sort, cell table, query, cycle budget, clocks, budgets, floorplan, power |
 | `doc/interface.rst` | Ports, registers, transfer outcomes, resets, lane boundary, fixed latencies |
 | `doc/design_review.rst` | Faults found in the plan and the contract, and what covers each |
+| `doc/integration.rst` | Integration notes: outlines, pin maps, M6 bands, supply, clocks, resets, port budgets, scan chains, frame time, open items |
 | `runs/` | Run table, records of the runs that decided something, layout pictures, `signoff.csv` |
