@@ -27,13 +27,69 @@ sdc  = ["flow/bpe_lane/shift.sdc"]
 # Port budgets of the lane, one set for all four instances
 # ----------------------------------------------------------------------------
 
-# Every lane port is registered on both sides. An input arrives 60% of the
-# period after the edge, and an output must leave within 355 ps.
+# Every lane port is registered on both sides. The budgets come from the
+# flat timing of the assembled top (doc/budgets.rst). The first entry is
+# the loosest of them, and each group's own entry tightens it.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.533]
-output_ns = [0.0, 0.533]
+input_ns  = [0.023, 0.204]
+output_ns = [0.0, 0.367]
+
+[[timing.port]]
+name      = "ctrl_*"
+modes     = ["func"]
+input_ns  = [0.001, 0.418]
+
+[[timing.port]]
+name      = "sort_in_*"
+modes     = ["func"]
+input_ns  = [0.001, 0.266]
+
+[[timing.port]]
+name      = "sort_out_*"
+modes     = ["func"]
+output_ns = [0.000, 0.421]
+
+[[timing.port]]
+name      = "box_in_*"
+modes     = ["func"]
+input_ns  = [0.008, 0.296]
+
+[[timing.port]]
+name      = "fetch_req_*"
+modes     = ["func"]
+output_ns = [0.000, 0.603]
+
+[[timing.port]]
+name      = "serve_req_*"
+modes     = ["func"]
+input_ns  = [0.003, 0.363]
+
+[[timing.port]]
+name      = "serve_resp_*"
+modes     = ["func"]
+output_ns = [0.000, 0.432]
+
+[[timing.port]]
+name      = "lookup_req_*"
+modes     = ["func"]
+output_ns = [0.000, 0.582]
+
+[[timing.port]]
+name      = "lookup_resp_*"
+modes     = ["func"]
+input_ns  = [0.023, 0.383]
+
+[[timing.port]]
+name      = "pair_*"
+modes     = ["func"]
+output_ns = [0.000, 0.367]
+
+[[timing.port]]
+name      = "rst_core_n*"
+modes     = ["func"]
+input_ns  = [0.003, 0.204]
 
 [[timing.port]]
 name      = "*"

@@ -12,3 +12,11 @@ unset_case_analysis [get_ports scan_en]
 # which shift.sdc times. Against the functional period its tree to every
 # scan flop would look late, so its setup is not checked here.
 set_false_path -setup -from [get_ports scan_en]
+
+# func.sdc declares the scan ports' paths false. With the enable free they
+# come back for hold at their minimum delays, so that the flow repairs the
+# scan inputs' hold, and their setup stays with the 10 ns shift clock.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to   [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]

@@ -19,13 +19,14 @@ read_db $::env(VIEW_DB)
 if {!$ideal_clock} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(VIEW_SDC)
 
-# A driving cell on a clock port would count into every arc of the model.
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set_drive 0 [get_ports [get_full_name $source]]
-    }
+# A driving cell on a clock port would count into every arc of the model,
+# so the constraints leave it off for a view.
+set ::timing_view 1
+set ::timing_view_clock_free 0
+read_sdc $::env(VIEW_SDC)
+if {!$::timing_view_clock_free} {
+    error "views: $::env(VIEW_SDC) does not leave the clock port undriven for a view"
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
