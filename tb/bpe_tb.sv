@@ -54,6 +54,7 @@ localparam int          RESET_LAG         = 3;
 localparam int          READY_SETTLE      = 12;
 localparam int          REG_TIMEOUT       = 400;
 localparam int          FRAME_TIMEOUT     = 60000;
+localparam int          FRAME_LIMIT       = 16000;
 localparam int          MAX_PRINTED       = 40;
 
 // A counter may show a finished frame this long after its summary beat.
@@ -421,6 +422,9 @@ logic [128:0] body_queue [$];
 bit           offer_active     = 1'b0;
 int           body_gap_percent = 0;
 
+// No body is offered for a transfer before this core edge
+int           body_release_edge = 0;
+
 // ============================================================================
 // Pair stream readiness
 // ============================================================================
@@ -474,6 +478,14 @@ int           b_id [MAX_BODIES];
 int           summary_total    = 0;
 int           abandoned_total  = 0;
 int           longest_frame    = 0;
+
+// A frame opened while a CONTROL write is in flight may take the value from
+// before or after it, where a test allows it. Its bodies 0 and 1 must then
+// pair under exactly one of the two values.
+bit           shift_either     = 1'b0;
+bit           frame_either     = 1'b0;
+int           frame_shift_new  = 0;
+int           last_frame_shift = 0;
 
 function automatic int processed_count();
     return (rx_count > MAX_BODIES) ? MAX_BODIES : rx_count;
@@ -547,10 +559,15 @@ function automatic void open_frame();
     frame_closed     = 1'b0;
     frame_first_edge = core_edge;
     frame_shift      = ctrl_model;
+    frame_either     = 1'b0;
     rx_count         = 0;
     rx_beats.delete();
-    if (reg_phase != REG_IDLE && cur_write && cur_addr[11:2] == ADDR_CONTROL[11:2])
-        fail("bench: a CONTROL write is in flight at a frame's first body, so its cell_shift is not known");
+    if (reg_phase != REG_IDLE && cur_write && cur_addr[11:2] == ADDR_CONTROL[11:2]) begin
+        frame_either    = shift_either;
+        frame_shift_new = int'(cur_data[3:0]);
+        if (!shift_either)
+            fail("bench: a CONTROL write is in flight at a frame's first body, so its cell_shift is not known");
+    end
 endfunction
 
 function automatic void take_body(input logic [127:0] word, input bit last);
@@ -586,6 +603,21 @@ function automatic void finish_frame(input logic [63:0] summary);
     int  key;
     int  missing;
     bit  seen [int];
+    bit  first_pair;
+
+    // The first two bodies show which value the frame took, and every other
+    // body is then checked against that value
+    if (frame_either) begin
+        first_pair = 1'b0;
+        foreach (rx_beats[k])
+            if (rx_beats[k][53:32] == {11'd1, 11'd0} || rx_beats[k][53:32] == {11'd0, 11'd1})
+                first_pair = 1'b1;
+        compute_expected();
+        if (expected.exists(1) != first_pair) begin
+            frame_shift = frame_shift_new;
+            compute_expected();
+        end
+    end
 
     n        = processed_count();
     dropped  = rx_count - n;
@@ -656,6 +688,7 @@ function automatic void finish_frame(input logic [63:0] summary);
 
     if (cycles > longest_frame)
         longest_frame = cycles;
+    last_frame_shift = frame_shift;
     summary_total    = summary_total + 1;
 
     // Register model
@@ -768,6 +801,7 @@ bit           prev_rst_core      = 1'b1;
 int           core_assert_edge   = 1;
 int           core_release_edge  = -1;
 real          core_fall_time     = 0.0;
+real          core_edge_time     = 0.0;
 bit           ready_settling     = 1'b0;
 bit           hold_pending       = 1'b0;
 logic [63:0]  hold_data          = '0;
@@ -779,7 +813,8 @@ function automatic void core_sample();
     bit body_transfer;
     bit pair_transfer;
 
-    core_edge = core_edge + 1;
+    core_edge      = core_edge + 1;
+    core_edge_time = $realtime + SAMPLE_LEAD_NS;
 
     // Reset pin
     if (!rst_core_n && prev_rst_core) begin
@@ -884,7 +919,8 @@ function automatic void core_drive();
     expand_scenes();
     if (!rst_core_n) begin
         offer_active = 1'b0;
-    end else if (!offer_active && body_queue.size() > 0 && !timing_chance(body_gap_percent)) begin
+    end else if (!offer_active && body_queue.size() > 0 && core_edge + 1 >= body_release_edge &&
+                 !timing_chance(body_gap_percent)) begin
         offer_active = 1'b1;
     end
     if (offer_active) begin
@@ -1350,9 +1386,14 @@ class Steps;
         check_counters();
 
         $display("FIGURE frame_cycles %0d", longest_frame);
+        if (longest_frame > FRAME_LIMIT)
+            fail($sformatf("a 2,048-body workload frame took %0d cycles, over the limit of %0d", longest_frame,
+                           FRAME_LIMIT));
 
         // Split query groups, after the figure so that it covers the workload alone
         crowded_cells();
+        run_frame();
+        shell_cells();
         run_frame();
 
         // Core reset while every lane's query waits on a stalled pair stream
@@ -1365,6 +1406,71 @@ class Steps;
         pair_ready_mode = READY_ALWAYS;
         reset_then_frame(CORE_RESET_MIN, 400);
     endtask
+
+    // Home cells of five to eight bodies in every lane's range, each beside
+    // one body in a half-shell cell off the home row that overlaps all of
+    // them, between single bodies with empty neighbors. The directions
+    // rotate, so a set's second group meets a neighbor range that the set's
+    // earlier cell found empty.
+    static task shell_cells();
+        int shell [12][3];
+        int rows [4] = '{2, 6, 10, 14};
+        int home [3];
+        int toward [3];
+        int count;
+        int k;
+        int n;
+        n = 0;
+        for (int dz = 0; dz <= 1; dz++)
+            for (int dy = -1; dy <= 1; dy++)
+                for (int dx = -1; dx <= 1; dx++)
+                    if (dz == 1 || dy == 1) begin
+                        shell[n] = '{dx, dy, dz};
+                        n = n + 1;
+                    end
+
+        k = 0;
+        for (int cz = 1; cz <= 13; cz += 2) begin
+            foreach (rows[r]) begin
+                for (int cx = 1; cx <= 13; cx += 3) begin
+                    home = '{cx, rows[r], cz};
+                    if (cx % 2 == 0) begin
+                        add_centered(4096 * home[0] + 2048, 4096 * home[1] + 2048, 4096 * home[2] + 2048,
+                                     400, 400, 400, 15, 0);
+                        continue;
+                    end
+                    count  = 5 + k % 4;
+                    toward = shell[(k * 5) % 12];
+                    for (int b = 0; b < count; b++)
+                        add_centered(shell_center(home[0], toward[0], 40 * b),
+                                     shell_center(home[1], toward[1], 40 * b),
+                                     shell_center(home[2], toward[2], 40 * b), 800, 800, 800, 15, 0);
+                    add_centered(4096 * (home[0] + toward[0]) + shell_across(toward[0]),
+                                 4096 * (home[1] + toward[1]) + shell_across(toward[1]),
+                                 4096 * (home[2] + toward[2]) + shell_across(toward[2]), 1600, 1600, 1600, 15, 0);
+                    k = k + 1;
+                end
+            end
+        end
+    endtask
+
+    // Home body center on one axis, near the face toward the neighbor
+    static function int shell_center(input int home_cell, input int toward, input int spread);
+        if (toward > 0)
+            return 4096 * home_cell + 3796 - spread;
+        if (toward < 0)
+            return 4096 * home_cell + 300 + spread;
+        return 4096 * home_cell + 1908 + spread;
+    endfunction
+
+    // Neighbor body center on one axis, in its own cell next to the shared face
+    static function int shell_across(input int toward);
+        if (toward > 0)
+            return 300;
+        if (toward < 0)
+            return 3796;
+        return 2048;
+    endfunction
 
     // Home cells of 5 to 17 bodies, each beside one to three bodies in the
     // next cell in x that overlap all of them. Every group size appears, and
@@ -1695,9 +1801,100 @@ class Steps;
         check_counters();
         reg_expect(ADDR_SCRATCH, 32'hC001_D00D, "SCRATCH after frames");
 
+        control_at_first_body();
+
         set_cell_shift(CONTROL_RESET);
         scene_workload(300);
         run_frame();
+    endtask
+
+    // The cycle in which a CONTROL write lands in the core is not seen at the
+    // ports, but it lies after the first core edge that can see the request
+    // and before the acknowledge. One frame is sent for each core cycle of
+    // that window, its first body placed in that cycle, so one frame opens in
+    // the cycle of the write. Each frame must take one value for all its
+    // bodies, the old one up to some cycle and the new one from the next.
+    static task control_at_first_body();
+        int  ticket;
+        int  target;
+        int  request_edge;
+        int  switch_offset;
+        int  ack_offset;
+        bit  taken_new;
+        bit  after_ack;
+        bit  switched;
+        real period;
+        real request_time;
+        real sample_time;
+
+        period        = core_high_ns + core_low_ns;
+        switch_offset = 0;
+        ack_offset    = 0;
+        after_ack     = 1'b0;
+        switched      = 1'b0;
+        for (int offset = -2; !after_ack; offset++) begin
+            set_cell_shift(7);
+            body_release_edge = 32'h7FFF_FFFF;
+
+            // Bodies 0 and 1, and 6 and 7, pair at shift 7 and are not
+            // neighbors at shift 6. Bodies 0 and 6 are oversize at shift 6 only.
+            target = summary_total + 1;
+            add_centered(1015, 1015, 1015, 100, 100, 100, 15, 0);
+            add_centered(1120, 1015, 1015, 160, 160, 160, 15, 0);
+            for (int b = 0; b < 4; b++)
+                add_centered(30000 + 3000 * b, 40000, 20000, 50, 50, 50, 15, 0);
+            add_centered(5015, 1015, 1015, 100, 100, 100, 15, 0);
+            add_centered(5120, 1015, 1015, 160, 160, 160, 15, 0);
+            send_scene();
+
+            // The front end samples the request at the register edge after
+            // it rises, and the core can see it from the next core edge.
+            // shift_either is set and cleared within each step. Set once
+            // before the loop and cleared after it, the store was dropped by
+            // Verilator, since the task reads the variable nowhere between.
+            shift_either = 1'b1;
+            reg_issue(1'b1, ADDR_CONTROL, 32'h6, 1'b0, ticket);
+            reg_wait_raised(ticket);
+            sample_time  = res_t_request[ticket] - DRIVE_LAG_NS + REG_PERIOD_NS;
+            request_edge = core_edge + int'($floor((sample_time - core_edge_time) / period)) + 1;
+            request_time = core_edge_time + period * (request_edge - core_edge);
+            body_release_edge = request_edge + offset;
+            if (body_release_edge <= core_edge)
+                fatal("bench: the first body's cycle has passed");
+
+            wait_summaries(target);
+            reg_wait(ticket);
+            shift_either      = 1'b0;
+            body_release_edge = 0;
+            if (frame_first_edge != request_edge + offset)
+                fail($sformatf("bench: first body at offset %0d, placed at %0d", frame_first_edge - request_edge,
+                               offset));
+
+            if (!res_acked[ticket])
+                fatal("bench: the CONTROL write of the sweep was not acknowledged");
+            taken_new  = (last_frame_shift == 6);
+            after_ack  = res_t_ack[ticket] < request_time + period * offset;
+            ack_offset = int'($ceil((res_t_ack[ticket] - request_time) / period));
+            if (offset <= 0 && taken_new)
+                fail($sformatf("frame at offset %0d, by the first core edge that sees the request, takes the new value",
+                               offset));
+            if (after_ack && !taken_new)
+                fail($sformatf("frame at offset %0d, after the CONTROL write was acknowledged, takes the old value",
+                               offset));
+            if (switched && !taken_new)
+                fail($sformatf("frame at offset %0d takes the old value, but the frame at offset %0d took the new one",
+                               offset, switch_offset));
+            if (!switched && taken_new) begin
+                switched      = 1'b1;
+                switch_offset = offset;
+            end
+        end
+
+        if (!switched)
+            fail("no frame of the sweep took the new cell_shift");
+        $display("CONTROL write at the first body: new cell_shift from offset %0d, acknowledge seen at offset %0d",
+                 switch_offset, ack_offset);
+        check_counters();
     endtask
 
     // =========================================================================
