@@ -235,3 +235,4 @@ include tests/targets.mk
 include tests/ci.mk
 include flow/route.mk
 include flow/flat.mk
+include flow/handoff.mk

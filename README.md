@@ -141,6 +141,7 @@ Other targets:
 | `make targets` | Utilization, channels, SLVT share, IR drop over both levels, scan structure, M6 bands, four-state |
 | `make targets-fault` | Each of those checks on a damaged input, which it must fail |
 | `make flat-timing` | Flat `sta` of the top and four lanes, every corner and mode (`runs/flat_timing.rst`) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their final databases, the budget record and the flat timing reports, with a manifest, into `build/handoff` (`doc/handoff.rst`) |
 | `make scan-sim`, `make scan-sim-final` | Shift simulation of every chain of both levels |
 | `make fourstate` | Four-state reset simulation of both levels (Icarus) |
 | `make top-bumps` | Writes the bump feed points of `signoff/bpe_top.toml` |
@@ -148,7 +149,7 @@ Other targets:
 | `python3 model/bpe_perf.py` | Cycle budget from the performance model |
 
 Each project check has a fault target (`targets-fault`, `scan-sim-fault`,
-`fourstate-fault`, `flat-timing-fault`, `lane-check-fault`) that must
+`fourstate-fault`, `flat-timing-fault`, `lane-check-fault`, `handoff-fault`) that must
 fail on a bad input.
 
 ## Tools
@@ -167,5 +168,6 @@ pytest.
 | `doc/spec.rst` | Specification: phases, sort, cell table, query, cycle budget, clocks, budgets, floorplan, power |
 | `doc/interface.rst` | Ports, registers, transfer outcomes, resets, lane boundary, fixed latencies |
 | `doc/design_review.rst` | Faults found in the plan and the contract, and what covers each |
+| `doc/handoff.rst` | Hand-off views, the manifest's columns and the checks of `make handoff` |
 | `doc/integration.rst` | Integration notes: outlines, pin maps, M6 bands, supply, clocks, resets, port budgets, scan chains, frame time, open items |
 | `runs/` | Run table, records of the runs that decided something, layout pictures, `signoff.csv` |
