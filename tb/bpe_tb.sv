@@ -1849,9 +1849,9 @@ class Steps;
 
             // The front end samples the request at the register edge after
             // it rises, and the core can see it from the next core edge.
-            // shift_either is set and cleared within each step. Set once
-            // before the loop and cleared after it, the store was dropped by
-            // Verilator, since the task reads the variable nowhere between.
+            // shift_either is set and cleared within each step. When it was
+            // set once before the loop and cleared after it, the simulator
+            // dropped the first store, since the task reads it nowhere between.
             shift_either = 1'b1;
             reg_issue(1'b1, ADDR_CONTROL, 32'h6, 1'b0, ticket);
             reg_wait_raised(ticket);
