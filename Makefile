@@ -160,7 +160,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
                        $(CURDIR)/flow/common/scan_swap.tcl
 
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-                   $(TOP_FLOW)/config.mk $(CURDIR)/flow/common/scan_stitch.tcl \
+                   $(TOP_FLOW)/config.mk $(TOP_FLOW)/resize_post.tcl \
+                   $(CURDIR)/flow/common/scan_stitch.tcl \
                    $(CURDIR)/flow/common/post_place.tcl
 
 top: top-place top-timing top-images
@@ -218,16 +219,20 @@ pin-map:
 # ============================================================================
 
 # Every level to GDS, the sign-off command at each, then the project's own
-# checks. Each step runs even when an earlier one fails, and the target
-# fails if any did.
-SIGNOFF_STEPS = lane-signoff top-signoff scan-sim-final fourstate targets flat-timing
+# checks, in two phases. The first runs the lane's flow and sign-off
+# beside the top's flow, the second the top's sign-off beside the checks
+# that read both final databases. Each step runs even when another one
+# fails (-k), and the target fails if any did.
+SIGNOFF_FLOW_STEPS  = lane-signoff top-final
+SIGNOFF_CHECK_STEPS = top-signoff flat-timing scan-sim-final fourstate targets
+SIGNOFF_JOBS        = 3
 
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_FLOW_STEPS) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_CHECK_STEPS) || status=1; \
+	[ $$status = 0 ] || echo "signoff: a step failed"; \
 	exit $$status
 
 include tests/checks.mk

@@ -53,7 +53,7 @@ FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
 FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(LANE_SPEF_$(1)) \
 FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 FLAT_SDC=$(TOP_FLOW)/$(2).sdc FLAT_REPORT=$(3)/$(1)_$(2).rpt FLAT_TABLE=$(3)/$(1)_$(2).table \
-FLAT_MEET=$(3)/$(1)_$(2).meet \
+FLAT_MEET=$(3)/$(1)_$(2).meet FLAT_PORTS=$(3)/$(1)_$(2).ports \
 $(4) sta -no_init -no_splash -exit $(FLAT_SCRIPT) > $(3)/$(1)_$(2).log 2>&1
 endef
 
@@ -72,7 +72,7 @@ FLAT_CLOCKS_NOTE     = $(FLAT_CLOCKS)$(if $(filter ideal,$(FLAT_CLOCKS)), (devel
 # of each lane, then the failures.
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
-	rm -f $(FLAT_WORK)/*.table $(FLAT_WORK)/*.meet $(FLAT_WORK)/*.rpt $(FLAT_WORK)/*.log \
+	rm -f $(FLAT_WORK)/*.table $(FLAT_WORK)/*.meet $(FLAT_WORK)/*.ports $(FLAT_WORK)/*.rpt $(FLAT_WORK)/*.log \
 	      $(FLAT_WORK)/summary.txt
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
@@ -99,6 +99,13 @@ flat-timing:
 	  head -q -n 1 $(FLAT_RUNS:%=$(FLAT_WORK)/%.meet) 2>/dev/null | head -n 1; \
 	  for run in $(FLAT_RUNS); do \
 	    [ ! -f $(FLAT_WORK)/$$run.meet ] || tail -n +2 $(FLAT_WORK)/$$run.meet; \
+	  done | sort -s -k 1,1; \
+	  echo ""; \
+	  echo "Worst slack of the boundary paths through each group of lane ports"; \
+	  echo ""; \
+	  head -q -n 1 $(FLAT_RUNS:%=$(FLAT_WORK)/%.ports) 2>/dev/null | head -n 1; \
+	  for run in $(FLAT_RUNS); do \
+	    [ ! -f $(FLAT_WORK)/$$run.ports ] || tail -n +2 $(FLAT_WORK)/$$run.ports; \
 	  done | sort -s -k 1,1; \
 	  echo ""; \
 	  if [ $$status = 0 ]; then \
@@ -166,3 +173,32 @@ flat-timing-fault:
 	$(call flat_expect,stopped_clock,[0-9]* registers without a clock arrival, \
 	  FLAT_PARASITICS=none FLAT_SDC=$(FLAT_FAULT)/stopped_clock.sdc); \
 	exit $$status
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The lane alone at the slow and fast corners in functional mode, for the
+# budget derivation of doc/budgets.rst, which port_budgets.py prints from
+# these tables and the flat timing's.
+.PHONY: lane-ports port-budgets
+
+LANE_PORTS_SCRIPT = $(CURDIR)/flow/lane_ports.tcl
+
+lane-ports:
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	for corner in slow fast; do \
+	  list=$$(case $$corner in slow) echo WC_NLDM_LIB_FILES;; fast) echo BC_NLDM_LIB_FILES;; esac); \
+	  libs=$$($(TOP_ORFS) print-$$list | sed -n "s/^$$list: //p"); \
+	  spef=$$(case $$corner in slow) echo $(LANE_SPEF_slow);; fast) echo $(LANE_SPEF_fast);; esac); \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	  FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_LANE_SPEF=$$spef LANE_SDC=$(LANE_FLOW)/func.sdc \
+	  LANE_PORTS=$(FLAT_WORK)/lane_$$corner.ports \
+	  sta -no_init -no_splash -exit $(LANE_PORTS_SCRIPT) > $(FLAT_WORK)/lane_$$corner.log 2>&1 \
+	    || { status=1; tail -n 5 $(FLAT_WORK)/lane_$$corner.log; }; \
+	done; \
+	exit $$status
+
+port-budgets: lane-ports
+	python3 $(CURDIR)/flow/port_budgets.py $(FLAT_WORK)

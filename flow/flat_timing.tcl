@@ -357,6 +357,76 @@ foreach lane $lanes {
 }
 
 # ============================================================================
+# Port groups
+# ============================================================================
+
+# The worst setup and hold slack of the boundary paths through each group
+# of lane ports. A path counts at the first leaf pins past the lane pin,
+# inside the lane for an input and in the top for an output, where only
+# the paths through that pin's net arrive.
+source [file join [file dirname [info script]] common port_groups.tcl]
+
+proc leaf_pins {net direction} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set port_rows {}
+set port_failures {}
+foreach lane $lanes {
+    set figures {}
+    foreach pin [get_pins $lane/*] {
+        regsub {^.*/} [get_full_name $pin] {} port
+        set group [port_group $port]
+        if {$group eq "none"} continue
+        if {$group eq ""} {
+            lappend port_failures "lane port $port of $lane is in no port group"
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            set net [get_nets -quiet [get_full_name $pin]]
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
+        }
+        if {$net eq ""} {
+            lappend port_failures "lane pin [get_full_name $pin] has no net past it"
+            continue
+        }
+        set loads [leaf_pins $net input]
+        foreach check {setup hold} property {slack_max slack_min} {
+            set key [list $group $check]
+            if {![dict exists $figures $key]} {
+                dict set figures $key [list {} 0]
+            }
+            lassign [dict get $figures $key] worst count
+            foreach load $loads {
+                set slack [get_property $load $property]
+                if {$slack eq "" || abs($slack) > 1e20} continue
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            dict set figures $key [list $worst [incr count]]
+        }
+    }
+    if {![dict size $figures]} {
+        lappend port_failures "no port group measured in $lane"
+    }
+    foreach group [dict keys $port_groups] {
+        foreach check {setup hold} {
+            if {[dict exists $figures [list $group $check]]} {
+                lappend port_rows [concat $lane $group $check [dict get $figures [list $group $check]]]
+            }
+        }
+    }
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
@@ -427,6 +497,20 @@ set file [open $::env(FLAT_MEET) w]
 puts $file [join $meet_table \n]
 close $file
 
+# Port groups, worst slack in ps
+set port_format "%-8s %-8s %-6s %-12s %-4s %-6s %9s %5s"
+set port_table {}
+lappend port_table [format $port_format instance corner mode group dir check slack_ps pins]
+foreach row $port_rows {
+    lassign $row lane group check slack count
+    lappend port_table [format $port_format $lane $corner $mode $group \
+                            [dict get $port_groups $group] $check \
+                            [expr {$slack eq "" ? "none" : [format %.1f $slack]}] $count]
+}
+set file [open $::env(FLAT_PORTS) w]
+puts $file [join $port_table \n]
+close $file
+
 set report [open $::env(FLAT_REPORT) w]
 puts $report "Flat timing of bpe_top, corner $corner, mode $mode"
 puts $report ""
@@ -476,6 +560,9 @@ if {[llength $unclocked_anywhere]} {
     }
 }
 puts $report ""
+puts $report "Worst slack of the boundary paths through each group of lane ports, ps"
+puts $report [join $port_table \n]
+puts $report ""
 puts $report "Worst slack by part, ps"
 puts $report [join $table \n]
 foreach row $rows {
@@ -509,7 +596,7 @@ if {[llength $unclocked_anywhere]} {
 if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] lane port or slice registers without a $meet_clock arrival"
 }
-set failures [concat $failures $meet_failures]
+set failures [concat $failures $meet_failures $port_failures]
 if {[llength $failures]} {
     foreach failure $failures {
         puts "flat: FAIL $corner $mode: $failure"

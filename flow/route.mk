@@ -36,16 +36,25 @@ lane-grt: lane-cts
 	$(STAGE) $(LANE_RESULTS)/5_1_grt.odb "$(LANE_SETTINGS)" $(LANE_GRT_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-grt"
 
+# The lane's detailed route runs while the top waits for its views, so it
+# takes 14 threads. Its repair round runs beside the top's flow, on 8.
+LANE_ROUTE_THREADS = 14
+
 lane-route: lane-grt
-	$(STAGE) $(LANE_RESULTS)/5_3_fillcell.odb "$(LANE_SETTINGS)" $(LANE_ROUTE_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell"
+	$(STAGE) $(LANE_RESULTS)/5_3_fillcell.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS)" $(LANE_ROUTE_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) do-5_2_route do-5_3_fillcell"
 
 # Repair round on the routed lane: port buffers, slew and timing repaired
 # on the extracted parasitics, then a full detailed route. Its result is
 # the routed lane that the final stage reads.
+# Its hold repair on the global routes keeps these margins on top, by
+# which the routed lane of the sixth pass read setup and hold better on its
+# global routes than extracted (15.0 and 13.7 ps).
+LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=14
+
 lane-eco: lane-route
-	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS)" $(LANE_ECO_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc -- \
 	  bash -c "cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb \
 	           && cp $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_route.sdc"
@@ -166,7 +175,9 @@ top-grt: top-cts
 # The top's detailed route runs alone, so it takes 14 threads.
 TOP_ROUTE_THREADS = 14
 
-top-route: top-grt
+# The lane's repair round routes on 8 threads with 19 GB at its peak and
+# the top's route on 14 with 28 GB, so the two never run together.
+top-route: top-grt | lane-eco
 	$(STAGE) $(TOP_RESULTS)/5_3_fillcell.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) \
 	             do-5_2_route do-5_3_fillcell"

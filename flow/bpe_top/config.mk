@@ -47,4 +47,5 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS            = clk_core 80 28 clk_reg 108 1
+export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_place.tcl
