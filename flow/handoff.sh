@@ -60,11 +60,13 @@ checksum() {
     sha256sum "$1" | cut -d' ' -f1
 }
 
-# The databases of the levels named, as level:first 12 digits of checksum
+# The final databases of the levels named, as level:first 12 digits of
+# checksum, from the checksums taken once in FINAL_SUM
+declare -A FINAL_SUM
 databases() {
     local level words=()
     for level in ${1//,/ }; do
-        words+=("$level:$(checksum "${FINAL_DB[$level]}" | cut -c1-12)")
+        words+=("$level:${FINAL_SUM[$level]:0:12}")
     done
     (IFS=,; echo "${words[*]}")
 }
@@ -83,6 +85,7 @@ collect() {
             echo "handoff: FAIL no final database ${FINAL_DB[$level]}"
             return 1
         fi
+        FINAL_SUM[$level]=$(checksum "${FINAL_DB[$level]}")
     done
 
     rm -rf "$HANDOFF_DIR/bpe_lane" "$HANDOFF_DIR/bpe_top" "$HANDOFF_DIR/flat" "$HANDOFF_DIR/manifest.txt"
@@ -94,7 +97,7 @@ collect() {
         echo
         echo "commit      $HANDOFF_COMMIT"
         for level in bpe_lane bpe_top; do
-            echo "database    $level $(checksum "${FINAL_DB[$level]}") $(realpath "${FINAL_DB[$level]}")"
+            echo "database    $level ${FINAL_SUM[$level]} $(realpath "${FINAL_DB[$level]}")"
         done
         echo "parasitics  The kit has one set of extraction rules, so each level's SPEF serves every corner (slow, typical, fast)."
         echo
@@ -115,9 +118,15 @@ collect() {
         case $kind in
             view)
                 record=$(dirname "$source")/record.txt
-                commit=$(sed -n 's/^commit //p' "$record")
-                database=$databases_of:$(sed -n 2p "$record" | cut -c1-12)
-                if [ -n "$(tail -n +3 "$record")" ] \
+                commit=-
+                if [ ! -s "$record" ]; then
+                    echo "handoff: FAIL $file: its session left no record $record"
+                    status=1
+                else
+                    commit=$(sed -n 's/^commit //p' "$record")
+                    database=$databases_of:$(sed -n 2p "$record" | cut -c1-12)
+                fi
+                if [ -s "$record" ] && [ -n "$(tail -n +3 "$record")" ] \
                         && ! tail -n +3 "$record" | sha256sum --check --quiet > /dev/null 2>&1; then
                     echo "handoff: FAIL $file: an input of its session changed since it ran ($record)"
                     status=1
@@ -135,7 +144,7 @@ collect() {
                 ;;
         esac
         printf "%-30s %10s  %-64s  %-20s %s\n" "$file" "$(stat -c %s "$HANDOFF_DIR/$file")" \
-            "$(checksum "$HANDOFF_DIR/$file")" "$commit" "$database" >> "$manifest"
+            "$(checksum "$HANDOFF_DIR/$file")" "${commit:--}" "$database" >> "$manifest"
     done < <(entries)
 
     echo "handoff: $manifest written"
@@ -221,7 +230,9 @@ check() {
         fi
 
         # Database of each view and flow file
-        if [ "$kind" != repository ]; then
+        if [ "$kind" != repository ] && [[ ${row_database[$file]} != *:* ]]; then
+            failure "$file: no database recorded"
+        elif [ "$kind" != repository ]; then
             local entry written
             for entry in ${row_database[$file]//,/ }; do
                 level=${entry%%:*}
