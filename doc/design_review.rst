@@ -152,7 +152,7 @@ The faults found in the contract are listed below.
      - A ``CONTROL`` write in the cycle of a frame's first body has no fixed outcome
      - Minor
      - The frame takes the value from before the write
-     - Not tested at the exact cycle. ``+test=registers`` writes CONTROL in mid-ingest only, because the cycle in which a write lands in the core cannot be aimed at from the ports
+     - ``+test=registers``, which places the first body in each core cycle from the first edge that can see a CONTROL request to after its acknowledge, one frame each, so that one frame opens in the cycle of the write. Every frame must take one value for all its bodies, and the value changes once. The ports do not show the cycle of the write, so a write that reached the frame in its own cycle would pass as one that landed a cycle earlier
    * - D6
      - A local read can wait more than one cycle behind served reads
      - Minor

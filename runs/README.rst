@@ -450,3 +450,6 @@ The runs that decided something have a record of their own.
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full
+   * - ``bench_mutants.rst``
+     - The bench's mutant survivors at both levels, and the test of a
+       CONTROL write in the cycle of a frame's first body

@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. bench_mutants.rst : bench mutant survivors and the first-body write
+.. ===========================================================================
+
+=============================================================
+Bench mutant survivors and the CONTROL write at a first body
+=============================================================
+
+1. Cause
+========
+
+The CI run of commit d8e9730 (bench of commit 4408611) ran ``signoff``
+with coverage and mutants on the RTL of both levels. Both levels met their
+bars, but four of the 30 mutants drawn over the lane's modules survived,
+and two of the 30 drawn over the top. Review case D5, a ``CONTROL`` write
+in the cycle of a frame's first body, had no test at that cycle.
+
+.. code-block:: text
+
+   note: survivor 7 (all): rtl/bpe_sync.sv:18: u_reset_sync.stage1 stuck at 1
+   note: survivor 8 (all): rtl/bpe_clock_gate.sv:12: u_query_gate.test_enable
+         inverted at pin SE of u_scatter_gate.u_gate
+   note: survivor 10 (all): rtl/lane_query.sv:923: 'group_stop[s] <= lane_end'
+         stuck at 0, in the logic of u_query.loads_local
+   note: survivor 25 (all): rtl/lane_query.sv:1314: bit 8 of the value after
+         'fetch_busy_next[fetch_resp_tag] = 1'b0;' stuck at 1 in
+         'fetch_busy_next[hit_tag] = 1'b0;' ($mux, pin A, bit 8 of 10)
+
+The top's survivors were number 17, ``u_lane3.u_reset_sync.reset_n``
+stuck at 1 in the logic of its second stage, and number 25,
+``u_lane1.u_query.allocate[1]`` stuck at 0 as the condition of
+``if (allocate[s])`` in the logic of ``range_nonempty``.
+
+2. Survivors
+============
+
+Each survivor was traced in the RTL and in the mutated netlist that the
+check writes. Lane mutants 10 and 25 and top mutant 25 were also run
+through the workload with the check's own mutant bench. The check's proof found lane mutants 7 and 8 different at the
+lane's own ports, where every input is free, and left the other four
+undecided (lane 10 and 25 at its limit of 8 frames, top 17 and 25 at its
+CPU limit). A survivor marked equivalent below rests on the reason given
+and was not proved by a tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Verdict
+     - Reason
+   * - Lane
+     - 7, reset synchronizer stage 1 stuck at 1
+     - Equivalent in place
+     - The lane's synchronized reset ends one edge early. The top keeps
+       every lane input idle for longer than that, since ``body_ready``
+       rises on the tenth edge after ``rst_core_n`` is sampled high and the
+       first lane command is the CLEAR after a frame's first body. With
+       idle inputs no lane register leaves its reset value, so every lane
+       output is the same in every cycle. The lane alone at its own ports
+       would take an input one cycle earlier, but it is tested only in
+       place.
+   * - Lane
+     - 8, test enable of the scatter gate inverted
+     - Equivalent under the lane's transfer rules
+     - The scatter address registers of ``lane_sort`` are then clocked
+       outside the sort too. Outside the sort their commands, offsets,
+       credits, reads and sends are idle, the command that ends a sort
+       clears the pipeline, and the counters, credits and bucket pointers
+       are loaded by COUNTS, its 16 offset beats and SCATTER before a pass
+       reads them. Only power changes.
+   * - Lane
+     - 10, ``loads_local`` stuck at 0
+     - Survives, frame time only
+     - A group's candidates then wait until its bodies are loaded even
+       when every load is local. Only the timing of the pair beats and the
+       summary moves. The workload frame takes 10,292 cycles against
+       10,047, within the limit of 16,000, and no figure of the
+       specification is tighter.
+   * - Lane
+     - 25, fetch tag 8 held busy
+     - Survives, frame time only
+     - Tag 8 reads busy in every cycle without a finished candidate, so
+       the lane runs with nine fetch tags, the case of item R7 of the design
+       review. The
+       workload frame takes 10,080 cycles against 10,047.
+   * - Top
+     - 17, second stage of ``u_lane3``'s reset synchronizer ignores its
+       reset
+     - Equivalent
+     - Lane 3 enters reset one edge after the other lanes and leaves it
+       with them. In the extra cycle its input registers already hold the
+       idle values of its slice, which is in reset, so no SRAM is written
+       and its outputs reach a slice in reset. Every lane register with a
+       reset is cleared on the next edge, and the others are written
+       before they are read in the next frame, as after power-up.
+   * - Top
+     - 25, ``allocate[1]`` stuck at 0 in the logic of ``range_nonempty``
+     - Equivalent
+     - In the netlist the stuck condition only lets a lookup response
+       update set 1 of ``u_lane1`` in the cycle that allocates set 1. A
+       response reaches a set only while the set has a lookup in flight,
+       a set is released only after every lookup of its last group has
+       returned, and a lookup of the head cell that returns in the
+       allocation cycle reaches the set one cycle later. The update
+       therefore never meets a response in that cycle.
+
+The project keeps no other record of survivors. Those marked equivalent
+stay in the draw and are counted as survivors by the check.
+
+3. Tests added
+==============
+
+Three steps were added to ``tb/bpe_tb.sv`` (commits edb1699 and 834275b).
+
+The registers run now sweeps a ``CONTROL`` write over a frame's first
+body. For each core cycle from two edges before the first core edge that
+can see the request until after the acknowledge, the bench writes
+``cell_shift`` 7, sends a write of 6 and holds an 8-body frame until that
+cycle. Bodies 0 and 1, and 6 and 7, pair only at shift 7, and two bodies
+are oversize only at shift 6. The bench takes the value shown by bodies 0
+and 1 and checks every pair, the summary and the counters against it. A
+frame opened by the first edge that sees the request must take the old
+value, a frame opened after the acknowledge the new one, and the value
+may change only once over the sweep. The ports do not show the cycle in
+which the write lands, so a write that reached the frame in its own cycle
+would pass as one that landed a cycle earlier.
+
+.. code-block:: text
+
+   CONTROL write at the first body: new cell_shift from offset 10, acknowledge seen at offset 28
+
+The check was seen to fail on a scratch copy of ``top_ingest`` (not
+committed) that keys the first body from the live ``cell_shift``.
+
+.. code-block:: text
+
+   ERROR at 20900.785 ns: frame 13: pair 6,7 is not expected: keys not neighbors (cells 78,15,15 and 80,15,15)
+   ERROR at 32583.829 ns: OVERSIZE reads 108, expected one of 110
+   BENCH FAIL
+
+The workload run adds a frame of 686 bodies whose split home cells lie in
+the range of every lane, each beside a body in a half-shell cell off the
+home row, with single bodies between them. A set's second group then
+reads a neighbor range that an earlier cell of the set found empty. The
+frame was written against top mutant 25 and does not catch it, which led
+to the reason above. The workload run also fails when a workload frame
+exceeds 16,000 cycles, seen to fail with the limit set to 10,000 in a
+scratch copy.
+
+4. Results
+==========
+
+The runs were ``signoff run signoff/NAME.toml --only lock,design,bench``,
+``--only coverage`` and ``--only mutants`` for each level, on commit
+834275b, each into its own folder. The figures before and after are
+compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (CI, commit d8e9730)
+     - After (commit 834275b)
+   * - Lane bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - Top bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - Lane mutants, all and control
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+   * - Top mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Lane lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Top lines and branches
+     - 99.55%, 99.43%
+     - 99.55%, 99.43%
+   * - Workload frame
+     - 10,047 cycles
+     - 10,047 cycles
+   * - Simulation of the 12 runs, lane and top
+     - 14.8 s, 15.6 s
+     - 12.5 s, 14.5 s
+   * - Mutants check, lane and top
+     - 195 s, 441 s
+     - 200 s, 426 s
+
+The times were taken on a machine shared with place-and-route runs, so
+they move with its load. In both top runs the check proved two further
+control mutants equivalent and drew others in their place. Neither
+configuration has a coverage exclusion. The top's eight uncovered
+lines are the four ``default`` arms of case statements over enumerated
+states in ``top_frame``, ``top_reg_port`` (two) and ``top_sort_ctrl``,
+which no input reaches.
+
+5. Open
+=======
+
+The four equivalences rest on the reasons above and were not proved. Lane
+mutants 10 and 25 stay as survivors, since only the frame time shows them
+and the bench checks the frame time against the limit of 16,000 cycles
+alone. The lane still meets its bar of 26 with no margin.

@@ -103,8 +103,8 @@ is an estimate.
 | Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of commit d8e9730, top of commit 5c89015) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
-| RTL coverage | 90% of lines and branches | 99.5% and 99.4% (top), 100% and 100% (lane) | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff` mutants |
+| RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20, top 28 of 30 and 20 of 20, bench of commit 834275b (four survivors shown equivalent, two that change only the frame time, `runs/bench_mutants.rst`) | `signoff run --only mutants` |
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
 of the project's own is needed. `signoff` checks the clock-pin slew at
