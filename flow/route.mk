@@ -47,10 +47,10 @@ lane-route: lane-grt
 # Repair round on the routed lane: port buffers, slew and timing repaired
 # on the extracted parasitics, then a full detailed route. Its result is
 # the routed lane that the final stage reads.
-# Its hold repair on the global routes keeps these margins on top, by
-# which the routed lane of the sixth pass read setup and hold better on its
-# global routes than extracted (15.0 and 13.7 ps).
-LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=14
+# Its hold repair on the global routes keeps this setup margin free, by
+# which the routed lane of the sixth pass read setup better on its global
+# routes than extracted (15.0 ps).
+LANE_ECO_ARGS = ECO_SETUP_MARGIN=15
 
 lane-eco: lane-route
 	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
@@ -185,9 +185,14 @@ top-route: top-grt | lane-eco
 # Repair round on the routed top, as the lane's, on its extracted
 # parasitics and the final lane views that sign-off reads: slew, setup,
 # and hold up to its buffer limit, then a full detailed route.
+# Setup margin on the global routes as the lane's, by which the routed top
+# of commit 5c89015 read setup better on its global routes than extracted
+# (4.7 ps).
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=5
+
 top-eco: top-route lane-views-final
-	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ECO_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	             RUN_LOG_NAME_STEM=5_4_eco"
 	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \

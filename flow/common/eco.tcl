@@ -3,13 +3,23 @@
 # ============================================================================
 
 # Run through ORFS 'make run' on the detailed route's 5_3_fillcell.odb, at
-# either level. It writes 5_4_eco.odb and 5_4_eco.sdc. The repair reads
-# the extracted parasitics, and the nets that it changes have none until
-# they are routed, since the resizer refuses extracted and estimated
-# parasitics side by side (EST-0104). Its edits therefore stay local, and
-# clock leaves are not moved: a leaf moved onto a net higher in the tree
-# read up to 150 ps early with no wire, and the repair then worked against
-# that error.
+# either level. It writes 5_4_eco.odb and 5_4_eco.sdc. Slew and setup are
+# repaired on the extracted parasitics, where the nets that the repair
+# changes have none until they are routed, since the resizer refuses
+# extracted and estimated parasitics side by side (EST-0104). Those edits
+# therefore stay local, and clock leaves are not moved: a leaf moved onto
+# a net higher in the tree read up to 150 ps early with no wire, and the
+# repair then worked against that error.
+#
+# Hold is repaired on the global routes' parasitics, which give every new
+# buffer its wire. On the extracted parasitics alone, the lane's round
+# inserted chains of up to five hold buffers on bare nets, read 0.0 ps of
+# setup, and -40.7 ps once they were routed. The global routes read setup
+# better than the extraction, by ECO_SETUP_MARGIN as measured on each
+# level's routed database, which the hold repair there keeps free and the
+# setup repair after it aims at. Their hold reads better too at the worst
+# endpoint (13.7 ps on the lane), but that is no margin for every one: on
+# the lane it put 6,955 endpoints under the hold margin, against 395.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -58,11 +68,22 @@ eco_report edited
 
 repair_design_helper
 eco_report design
+repair_timing_helper -setup
+eco_report setup
+
+# Hold on the global routes, once the edits so far are routed (EST-0005).
+# The resizer cannot go back to the extracted parasitics after this.
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
+eco_report estimated
 # A hold repair that reaches its buffer limit stops with an error
 # (RSZ-0060), and what it has inserted by then stays.
-if {[catch {repair_timing_helper} message]} {
-    puts "eco: repair stopped: $message"
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
 }
+eco_report hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_report timing
 
 # ----------------------------------------------------------------------------
