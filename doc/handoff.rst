@@ -28,9 +28,9 @@ File                        Content
 ``bpe_lane.gds``            Layout, the flow's ``6_final.gds``. The top's GDS holds the four
                             lanes, merged from the lane's GDS by the top's final stage.
 ``bpe_lane.lef``            Abstract from ``write_abstract_lef`` on the final database. Every
-                            used layer is blocked over the outline, except the three reserved
-                            M6 bands, which are open. The top's abstract opens the same bands
-                            over its full width.
+                            used layer is blocked over the extent of the level's shapes,
+                            except the three reserved M6 bands, which are open. The top's
+                            abstract opens the same bands over its full width.
 ``bpe_lane_slow.lib``       Timing model at SS, 0.63 V, 100 C, from ``func.sdc`` with the
                             clock tree built and the extracted parasitics, one corner a session
 ``bpe_lane_typical.lib``    Timing model at TT, written as the slow one

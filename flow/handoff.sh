@@ -299,7 +299,7 @@ check() {
     fi
 
     if [ $FAILURES -ne 0 ]; then
-        echo "handoff: FAIL, $FAILURES problems in $HANDOFF_DIR"
+        echo "handoff: FAIL, $FAILURES problem$([ $FAILURES = 1 ] || echo s) in $HANDOFF_DIR"
         return 1
     fi
     echo "handoff: PASS, $(entries | wc -l) files in $HANDOFF_DIR"
