@@ -29,6 +29,11 @@ if {!$::timing_view_clock_free} {
     error "views: $::env(VIEW_SDC) does not leave the clock port undriven for a view"
 }
 
+# The functional constraints declare the scan ports' paths false, but the
+# top times its shift mode through this model too, so it keeps their arcs.
+unset_path_exceptions -from [get_ports -quiet scan_in*]
+unset_path_exceptions -to   [get_ports -quiet scan_out*]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)]} {
     read_spef $::env(VIEW_SPEF)
