@@ -2,7 +2,7 @@
 # route.mk : clock tree, routing, fill and GDS of lane and top
 # ============================================================================
 
-.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-fix lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
         top-cts top-grt top-route top-eco top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
@@ -55,13 +55,23 @@ LANE_ECO_ARGS = ECO_SETUP_MARGIN=15
 lane-eco: lane-route
 	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
-	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc -- \
-	  bash -c "cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb \
-	           && cp $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_route.sdc"
+
+# Last hold endpoints and router violations of the repair round, fixed on
+# its extracted parasitics, with only the changed nets routed again. Its
+# result is the routed lane that the final stage reads.
+LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_LAYOUT_CONFIG) \
+                  $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl
+
+lane-fix: lane-eco
+	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS)" $(LANE_FIX_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix"
+	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_5_fix.odb $(LANE_RESULTS)/5_5_fix.sdc -- \
+	  bash -c "cp $(LANE_RESULTS)/5_5_fix.odb $(LANE_RESULTS)/5_route.odb \
+	           && cp $(LANE_RESULTS)/5_5_fix.sdc $(LANE_RESULTS)/5_route.sdc"
 
 # The GDS is streamed from the flow's own results, since its layer
 # technology finds the LEFs relative to the DEF and drops vias elsewhere.
-lane-final: lane-eco
+lane-final: lane-fix
 	$(STAGE) $(LANE_RESULTS)/6_final.gds "$(LANE_SETTINGS)" $(LANE_FINAL_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-finish && $(LANE_LAYOUT_ORFS) do-gds"
 
@@ -177,7 +187,7 @@ TOP_ROUTE_THREADS = 14
 
 # The lane's repair round routes on 8 threads with 19 GB at its peak and
 # the top's route on 14 with 28 GB, so the two never run together.
-top-route: top-grt | lane-eco
+top-route: top-grt | lane-fix
 	$(STAGE) $(TOP_RESULTS)/5_3_fillcell.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) \
 	             do-5_2_route do-5_3_fillcell"

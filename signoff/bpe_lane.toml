@@ -91,11 +91,42 @@ name      = "rst_core_n*"
 modes     = ["func"]
 input_ns  = [0.003, 0.204]
 
+# In shift the inputs keep their functional earliest arrival.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.5]
+input_ns  = [0.023, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "ctrl_*"
+modes     = ["shift"]
+input_ns  = [0.001, 2.5]
+
+[[timing.port]]
+name      = "sort_in_*"
+modes     = ["shift"]
+input_ns  = [0.001, 2.5]
+
+[[timing.port]]
+name      = "box_in_*"
+modes     = ["shift"]
+input_ns  = [0.008, 2.5]
+
+[[timing.port]]
+name      = "serve_req_*"
+modes     = ["shift"]
+input_ns  = [0.003, 2.5]
+
+[[timing.port]]
+name      = "lookup_resp_*"
+modes     = ["shift"]
+input_ns  = [0.023, 2.5]
+
+[[timing.port]]
+name      = "rst_core_n*"
+modes     = ["shift"]
+input_ns  = [0.003, 2.5]
 
 # A top port register drives each lane input and loads each lane output.
 [[timing.port]]

@@ -51,10 +51,28 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 # Port budgets on clk_core
 # ----------------------------------------------------------------------------
 
-set data_inputs [all_inputs -no_clocks]
-set outside     [at_mean_arrival clk_core]
+# The top's earliest arrival at a lane input does not depend on the
+# period, so the inputs keep their earliest arrival of functional mode
+# (func.sdc), and every port gets 2.5 ns as its latest.
+set earliest {
+    ctrl_        1
+    sort_in_     1
+    box_in_      8
+    serve_req_   3
+    lookup_resp_ 23
+    rst_core_n   3
+}
 
-set_input_delay  {*}$outside -max 2500 $data_inputs
-set_input_delay  {*}$outside -min 0    $data_inputs
+set outside [at_mean_arrival clk_core]
+foreach port [all_inputs -no_clocks] {
+    set min 0
+    foreach {group delay} $earliest {
+        if {[string match "$group*" [get_full_name $port]]} {
+            set min $delay
+        }
+    }
+    set_input_delay {*}$outside -max 2500 $port
+    set_input_delay {*}$outside -min $min $port
+}
 set_output_delay {*}$outside -max 2500 $lane_outputs
 set_output_delay {*}$outside -min 0    $lane_outputs
