@@ -57,14 +57,15 @@ lane-eco: lane-route
 	  bash -c "$(LANE_LAYOUT_ORFS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 # Last hold endpoints and router violations of the repair round, fixed on
-# its extracted parasitics, with only the changed nets routed again. Its
-# result is the routed lane that the final stage reads.
+# its extracted parasitics, then a full detailed route on 14 threads, as
+# the top waits for it. Its result is the routed lane that the final stage
+# reads.
 LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl
 
 lane-fix: lane-eco
-	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS)" $(LANE_FIX_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix"
+	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS)" $(LANE_FIX_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix"
 	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_5_fix.odb $(LANE_RESULTS)/5_5_fix.sdc -- \
 	  bash -c "cp $(LANE_RESULTS)/5_5_fix.odb $(LANE_RESULTS)/5_route.odb \
 	           && cp $(LANE_RESULTS)/5_5_fix.sdc $(LANE_RESULTS)/5_route.sdc"

@@ -9,9 +9,11 @@
 # -6.9 ps at FF on two endpoints, and one M4 short at an SRAM pin). Hold is
 # repaired here on the extracted parasitics, where a new buffer's nets have
 # no wire and read faster than routed, which errs on the safe side for
-# hold. Only the nets that changed, or that hold a violation, are routed
-# again. The router routes every net that has guides, so the others keep
-# their wires and lose their guides.
+# hold. The block is then routed again from the updated guides. Routing
+# only the nets that changed, or that held a violation (1,848 on the
+# lane), over the wires of the others with their guides cleared, read
+# 627,468 violations at 30% of the first iteration, as on the top in the
+# repair round, and was stopped.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -62,11 +64,6 @@ puts "fix: [llength $violated] nets in the last route's violations"
 # Hold
 # ----------------------------------------------------------------------------
 
-set locations {}
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
-}
-
 remove_fillers
 global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
@@ -85,35 +82,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Routing
 # ----------------------------------------------------------------------------
 
-# Nets of new and moved instances, and of the violations
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] 1
-        }
-    }
-}
-foreach name $violated {
-    dict set changed $name 1
-}
-
-set rerouted 0
+set destroyed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[dict exists $changed [$net getName]]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
-    } else {
-        $net clearGuides
-    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
 }
-puts "fix: $rerouted nets routed again"
+puts "fix: wires of $destroyed nets removed"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/fix_maze.log \
                     -verbose 1 -drc_report_iter_step 5]
