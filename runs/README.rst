@@ -403,6 +403,85 @@ and lanes included, and utilization is taken over the core.
      - 0
      - 10,599
      - 52%
+   * - lane-grt-3
+     - 7a46e18
+     - bpe_lane
+     - Synthesis to global route with the port budgets by group and the
+       array registers kept one word each (42,498 cells synthesized)
+     - +7.4
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 10,545
+     - 53%
+   * - lane-route-4
+     - 7a46e18
+     - bpe_lane
+     - Detailed route (54 min, 14 threads), 1 violation left (M4 short at
+       a sort SRAM pin); extracted, before the repair round, flow
+       constraints
+     - -27.1
+     - n/a
+     - -17.0
+     - 0
+     - 1
+     - n/a
+     - n/a
+   * - lane-eco-3
+     - 0ea7798
+     - bpe_lane
+     - Repair round with hold on the global routes' parasitics (276
+       endpoints) and a full detailed route (75 min, 8 threads beside the
+       top's global route), 1 violation left; lane sign-off run of this
+       database: setup met at every corner, hold -6.9 ps at FF on 2
+       endpoints
+     - +12.0
+     - 0
+     - -6.9
+     - n/a
+     - 1
+     - 10,481
+     - 52%
+   * - lane-fix-1
+     - 2e7178b
+     - bpe_lane
+     - Last-fix stage: hold repaired on the extraction (331 endpoints
+       under 10 ps on the flow's constraints), full detailed route (47
+       min, 14 threads), 1 violation left (M4 short at a pin of the same
+       SRAM); extracted, flow constraints
+     - +12.4
+     - n/a
+     - +2.0
+     - n/a
+     - 1
+     - n/a
+     - n/a
+   * - top-place-8
+     - 7a46e18
+     - bpe_top
+     - Floorplan and placement on the rebuilt lane's abstract, nets split
+       at 60 um after placement repair (6,303 buffers in 4,612 nets)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-11
+     - 3a998ea
+     - bpe_top
+     - Tree and global-route stage on the rebuilt lane's route views,
+       tree constraints with the scan inputs' hold; 54 slew pins on the
+       last global routes (144 on top-route-5's stage)
+     - -4.0
+     - n/a
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -447,6 +526,11 @@ The runs that decided something have a record of their own.
      - The top's repair round after routing, detailed routing with kept
        wires, the lane's grid and SRAM clock branch, and both levels'
        sign-off
+   * - ``seventh_pass.rst``
+     - The lane's port budgets by group, its views without the clock
+       driver, the repair round's hold on global routes, the last-fix
+       stage, the top's nets split at 60 um, and the run time of a
+       release run
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

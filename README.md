@@ -16,70 +16,78 @@ planned size.
 
 ## Status
 
-Not signed off. Both levels have been routed and streamed to GDS and
-signed off in full runs with drc (--record); the figures of each run are
-in `runs/signoff.csv`, and each run names its commit below.
+Not signed off. The lane has been rebuilt in the seventh pass (run record
+Seventh pass) and the top is being rebuilt on it; the top's last full
+figures are still those of the top of commit 5c89015 around the lane of
+commit 9462b08 (run record Sixth pass). Every sign-off run's figures are
+in `runs/signoff.csv` or its run record, and each names its commit below.
 
-- Top: the fifth-pass top (rebuilt from synthesis, commit 334fc2e) with
-  its repair round after routing (commit 5c89015), around the lane of
-  commit 9462b08. SIGNOFF FAIL with 26 checks passed, among them drc,
-  lvs, rtl, equiv, gatesim, clocks and ir; setup meets at every corner;
-  slack (hold), electrical (slew) and levels are open, and slack failed
-  in that run only because its setup row in `signoff/pending` had no miss
-  left under it (the row is now removed).
-- Lane: rebuilt in the sixth pass with M5 straps at 3.6 um and the SRAM
-  clock branch (commit d8e9730). SIGNOFF FAIL with 23 checks passed,
-  among them drc, lvs, gatesim and electrical; its IR drop (0.69% and
-  0.79%) and port-register skew now pass, and ir and clocks failed in
-  that run only because their pending rows had no miss left under them
-  (removed); slack and rtl are open.
-- The top has not yet been built on the lane of commit d8e9730. The new
-  lane's abstract is the same file and its views put the port registers'
-  mean arrival within 0.5 ps of the old lane's, and the top's synthesis
-  gives the same netlist with them, so the top is to be taken again from
-  its tree.
+- Lane, rebuilt from synthesis with the port budgets of the budget record
+  (`doc/budgets.rst`), its array registers kept one word each, views
+  without the clock port's driving cell, and the repair round's hold on
+  the global routes (flow of commit 0ea7798). Its full sign-off run gave
+  SIGNOFF FAIL with 26 checks passed, among them rtl (now proved in
+  full), drc, lvs, gatesim, electrical, clocks and ir (0.62% and 0.65%);
+  setup meets at every corner (+12.0 ps at SS); open were hold (-6.9 ps
+  at FF on two endpoints of `sort_in_wr0_entry[6]`, and -16.1 ps in shift
+  mode, since cleared by the shift constraints), one M4 short that the
+  router left at a sort SRAM pin, and the record of the changed figures.
+  After the last-fix stage (`make lane-fix`, commit 2e7178b) a second
+  full sign-off run gave SIGNOFF FAIL with 27 checks passed: setup
+  +12.4 ps and hold +6.9 ps, met at every corner and mode; routing (one
+  M4 short at a sort SRAM pin) and record (the new figures are not yet
+  recorded) fail, both with pending rows.
+- Top: rebuilt from placement on the rebuilt lane, with nets split at
+  60 um after placement repair and the tree constraints that time the
+  scan inputs' hold, through its tree and global-route stages (setup
+  -4.0 ps and hold +10.0 ps on the last global routes, 54 slew pins
+  against 144 on the top of commit 5c89015). Its detailed route, repair
+  round, final stage and sign-off are still to run.
+- The lane's outline came out at 114.048 x 181.44 um, inside the frozen
+  114.48 x 183.60 um, since the flow sizes it from the synthesized area,
+  which the array-register fix reduced by 325 cells.
 
 The RTL is frozen at commit 48b0ef7. Figures name their run in
-`runs/README.rst`; the passes are recorded in the run records Fifth pass
-and Sixth pass.
+`runs/README.rst`.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
 SRAMs; the independent testbench, whose twelve runs pass at both levels
-with coverage and mutants; constraints by mode; scan insertion with every
-chain flushed by simulation on the final databases of both levels; the
-four-state reset simulation; both levels to GDS with full sign-off runs;
-the functional checks of both levels on their final netlists (gatesim,
-equiv, lvs; rtl at the top); clock-pin slew and port skew at both
-levels; IR drop at both levels (top 1.46% and 1.67% against its 2%, lane
-0.69% and 0.79% against its 1%); setup at the top; the meeting of every
-lane's port registers with its slice within 30 ps in the flat timing;
-the project's own target checks, all passing, and the flat timing
-script, each seen to fail on a bad input; `make signoff`; CI with
-coverage; the RTL freeze.
+with coverage and mutants, and the directed test of review case D5; the
+lane's port budgets, derived once from the flat timing (`doc/budgets.rst`);
+constraints by mode, with the scan ports false in functional mode at both
+levels; scan insertion with every chain flushed by simulation on the final
+databases of the sixth pass; the four-state reset simulation; both levels
+to GDS with full sign-off runs; the functional checks of both levels on
+their final netlists (gatesim, equiv, lvs, rtl); clock-pin slew and port
+skew at both levels; IR drop at both levels; setup of the rebuilt lane;
+the project's own target checks, the flat timing script with its summary
+by port group, and `make handoff`, each seen to fail on a bad input; the
+integration notes (`doc/integration.rst`); CI with coverage; the RTL
+freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Top hold (commit 5c89015): -1.3 ps at FF on one endpoint in func; in
-  shift -25.3 ps at SS, -16.1 ps at TT and -19.6 ps at FF on 5 to 8
-  endpoints, the worst from scan_in ports, whose paths the flow's
-  constraints had left false. `flow/bpe_top/tree.sdc` now times their
-  hold from the tree stage on; not yet run through the flow.
-- Top slew (commit 5c89015): 92 pins at SS, 33 at TT and 52 at FF over
-  0.32 ns; the worst on nets of 110 to 115 um driven by a BUFx3 placement
-  buffer, which the repair round on extracted parasitics did not buffer.
-- Lane setup (commit d8e9730): -39.5 ps at SS on 16 endpoints, the worst
-  from an input through five hold buffers that the lane's repair round
-  inserted on unrouted nets; output budget -2.2 ps on one scan output in
-  func mode. The previous lane (commit 9462b08) read -5.2 ps.
-- Lane `rtl`: the random runs differ in cycle 0 only, from a register
-  that synthesis merges from three words (traced, not a functional
-  fault).
-- Flat timing of the top of commit 5c89015 with the lane of commit
-  9462b08 (all six corner and mode sessions): every boundary setup path
-  meets (worst +28.4 ps), boundary hold down to -5.3 ps at FF, top hold
-  -1.3 ps at FF, lane insides +6.9 ps setup and +7.8 ps hold; every lane
-  meets its slice (5.2 to 16.0 ps at SS).
+- Lane routing (seventh pass): one M4 short that the detailed router
+  left at a west-edge pin of one sort SRAM, in both of the rebuilt lane's
+  full routes. The lane of commit d8e9730, in the frozen outline, routed
+  clean; the rebuilt lane's outline is derived from its smaller
+  synthesized area and came out 2.16 um lower and 0.432 um narrower.
+- Top: the rebuilt top has not reached detailed routing. Its last full
+  sign-off (commit 5c89015, lane of commit 9462b08) left hold (-1.3 ps at
+  FF in func; -25.3 ps at SS in shift, from scan_in ports, which
+  `flow/bpe_top/tree.sdc` now times from the tree stage on) and slew (92
+  pins at SS; nets now split at 60 um after placement, 78 slew pins on
+  the rebuilt top's first global routes against 338) open.
+- Flat timing and the lanes' meeting with their slices: not yet run on
+  the rebuilt lane; the budget record's figures after closure wait for
+  it.
+- `make signoff` takes about 8 hours by the stage times of the sixth and
+  seventh passes (Seventh pass, section 7), against the 6 hours asked of
+  a release run.
+- Mutants: lane 10 and 25 survive and change only the frame time (10,292
+  and 10,080 cycles against 10,047); four more are shown equivalent by
+  argument, not by proof (`runs/bench_mutants.rst`).
 
 ## Targets and results
 
@@ -89,7 +97,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup -39.5 ps, hold +0.6 ps (commit d8e9730); top setup +1.8 ps, hold -1.3 ps in func at FF and -25.3 ps in shift at SS (commit 5c89015); extracted, full runs | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +12.4 ps, hold +6.9 ps, every corner and mode (seventh pass, flow of commit 2e7178b); top setup +1.8 ps, hold -1.3 ps in func at FF and -25.3 ps in shift at SS (commit 5c89015, lane of commit 9462b08); extracted, full runs | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
@@ -101,7 +109,7 @@ is an estimate.
 | Static IR drop | within 3% per rail | summed over the levels VDD 2.158%, VSS 2.467%; lane 0.69% and 0.79% (commit d8e9730), top 1.46% and 1.67% (commit 5c89015) | `signoff` ir, `make targets` |
 | Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 350; all flushed on the final databases (lane of commit d8e9730, top of commit 5c89015) | `make targets`, `make scan-sim-final` |
 | Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of commit d8e9730, top of commit 5c89015) | `make targets` |
-| Lane size estimate | 24,000 cells, 6 SRAMs | 42,823 cells synthesized, 6 SRAMs | `signoff` size |
+| Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (seventh pass), 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20, top 28 of 30 and 20 of 20, bench of commit 834275b (four survivors shown equivalent, two that change only the frame time, `runs/bench_mutants.rst`) | `signoff run --only mutants` |
@@ -123,13 +131,14 @@ level, and the four-state simulation.
 
     make signoff
 
-rebuilds both levels to GDS from a clean checkout (about nine hours by
-the stage times of the fifth and sixth passes, the top's detailed routes on 14
-threads and the rest on 8; the sign-off runs and checks take about two
-and a half more), runs `signoff run` at each level, then the scan flush of the
-final databases, the four-state simulation, the target checks and the
-flat timing. Every step runs even when an earlier one fails, and the
-target fails if any did.
+rebuilds both levels to GDS from a clean checkout, runs `signoff run` at
+each level, then the scan flush of the final databases, the four-state
+simulation, the target checks and the flat timing. It runs in two
+phases with `make -k -j 3`: the lane's flow and sign-off beside the top's
+flow, then the top's sign-off beside the project checks. Every step runs
+even when another one fails, and the target fails if any did. By the
+stage times of the sixth and seventh passes it takes about 8 hours
+(Seventh pass, section 7).
 
 Other targets:
 
@@ -168,6 +177,7 @@ pytest.
 | `doc/spec.rst` | Specification: phases, sort, cell table, query, cycle budget, clocks, budgets, floorplan, power |
 | `doc/interface.rst` | Ports, registers, transfer outcomes, resets, lane boundary, fixed latencies |
 | `doc/design_review.rst` | Faults found in the plan and the contract, and what covers each |
+| `doc/budgets.rst` | Lane port budgets by group, their derivation from the flat timing, and the flat slack of every instance |
 | `doc/handoff.rst` | Hand-off views, the manifest's columns and the checks of `make handoff` |
 | `doc/integration.rst` | Integration notes: outlines, pin maps, M6 bands, supply, clocks, resets, port budgets, scan chains, frame time, open items |
 | `runs/` | Run table, records of the runs that decided something, layout pictures, `signoff.csv` |
