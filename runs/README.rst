@@ -474,10 +474,10 @@ and lanes included, and utilization is taken over the core.
      - bpe_top
      - Tree and global-route stage on the rebuilt lane's route views,
        tree constraints with the scan inputs' hold; 54 slew pins on the
-       last global routes (144 on top-route-5's stage)
-     - -4.0
+       final global routes (144 on top-route-5's stage)
+     - -11.1
      - n/a
-     - +10.0
+     - -2.2
      - 0
      - n/a
      - n/a

@@ -201,13 +201,14 @@ Round 2, after design repair           -293.7 / -64.8 / 20    -239.9 / -96.4 / 1
 Round 2, after timing repair           -127.6 / -38.9 / 25    -80.7 / -64.2 / 14
 Round 3, last routes, before           -25.9 / -33.7 / 144    -38.4 / -83.5 / 54
 Round 3, after its hold repair         -4.5 / +10.0 / 144     -4.0 / +10.0 / 54
+Final global routes                    n/a                    -11.1 / -2.2 / 52
 ====================================== ====================== ======================
 
 The nets split at placement cut the slew pins on the global routes from
 144 to 54 after the last round, and from 1,099 to 85 on the repair model
-at 1.5 times the wire RC. Setup after the stage is -4.0 ps and hold
-+10.0 ps on the last routes' parasitics, as on the top of commit
-5c89015; hold before the last round's repair was worse (-83.5 ps), since
+at 1.5 times the wire RC. Setup after the last round's repair is -4.0 ps and hold +10.0 ps, as
+on the top of commit 5c89015, and -11.1 ps and -2.2 ps once the nets that
+it changed are routed; hold before the last round's repair was worse (-83.5 ps), since
 the tree constraints now time the scan inputs' hold and the lane's views
 carry the scan arcs. The top has not yet been routed in detail, so its
 extracted slew, the scan inputs' hold in shift mode and the flat timing

@@ -39,9 +39,9 @@ in `runs/signoff.csv` or its run record, and each names its commit below.
   recorded) fail, both with pending rows.
 - Top: rebuilt from placement on the rebuilt lane, with nets split at
   60 um after placement repair and the tree constraints that time the
-  scan inputs' hold, through its tree and global-route stages (setup
-  -4.0 ps and hold +10.0 ps on the last global routes, 54 slew pins
-  against 144 on the top of commit 5c89015). Its detailed route, repair
+  scan inputs' hold, through its tree and global-route stages (on the
+  final global routes setup -11.1 ps, hold -2.2 ps and 52 slew pins;
+  the top of commit 5c89015 had 144 slew pins at the same point). Its detailed route, repair
   round, final stage and sign-off are still to run.
 - The lane's outline came out at 114.048 x 181.44 um, inside the frozen
   114.48 x 183.60 um, since the flow sizes it from the synthesized area,
