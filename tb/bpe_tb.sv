@@ -56,6 +56,9 @@ localparam int          REG_TIMEOUT       = 400;
 localparam int          FRAME_TIMEOUT     = 60000;
 localparam int          FRAME_LIMIT       = 16000;
 localparam int          MAX_PRINTED       = 40;
+localparam int          FETCH_TAGS        = 10;
+localparam int          FAR_LOW_FILL      = 10;
+localparam int          FAR_HIGH_FILL     = 23;
 
 // A counter may show a finished frame this long after its summary beat.
 localparam real         UPDATE_SLACK_NS   = 20.0;
@@ -466,6 +469,7 @@ int           frame_shift      = CONTROL_RESET;
 int           rx_count         = 0;
 logic [127:0] rx_body [BODY_SLOTS];
 logic [63:0]  rx_beats [$];
+int           rx_edges [$];
 bit           expected [int];
 
 int           b_min [3][MAX_BODIES];
@@ -478,6 +482,7 @@ int           b_id [MAX_BODIES];
 int           summary_total    = 0;
 int           abandoned_total  = 0;
 int           longest_frame    = 0;
+int           last_pair_edges [$];
 
 // A frame opened while a CONTROL write is in flight may take the value from
 // before or after it, where a test allows it. Its bodies 0 and 1 must then
@@ -562,6 +567,7 @@ function automatic void open_frame();
     frame_either     = 1'b0;
     rx_count         = 0;
     rx_beats.delete();
+    rx_edges.delete();
     if (reg_phase != REG_IDLE && cur_write && cur_addr[11:2] == ADDR_CONTROL[11:2]) begin
         frame_either    = shift_either;
         frame_shift_new = int'(cur_data[3:0]);
@@ -590,6 +596,7 @@ function automatic void abandon_frame();
     frame_closed = 1'b0;
     rx_count     = 0;
     rx_beats.delete();
+    rx_edges.delete();
 endfunction
 
 // Check every pair beat and the summary, then update the register model
@@ -688,6 +695,7 @@ function automatic void finish_frame(input logic [63:0] summary);
 
     if (cycles > longest_frame)
         longest_frame = cycles;
+    last_pair_edges  = rx_edges;
     last_frame_shift = frame_shift;
     summary_total    = summary_total + 1;
 
@@ -885,6 +893,7 @@ function automatic void core_sample();
             finish_frame(pair_data);
         else begin
             rx_beats.push_back(pair_data);
+            rx_edges.push_back(core_edge);
         end
     end
 
@@ -1390,6 +1399,8 @@ class Steps;
             fail($sformatf("a 2,048-body workload frame took %0d cycles, over the limit of %0d", longest_frame,
                            FRAME_LIMIT));
 
+        remote_candidates();
+
         // Split query groups, after the figure so that it covers the workload alone
         crowded_cells();
         run_frame();
@@ -1452,6 +1463,37 @@ class Steps;
                 end
             end
         end
+    endtask
+
+    // One body at the end of lane 0's range, beside ten static bodies in the
+    // next cell in x that all overlap it and lie in lane 1's range. Isolated
+    // bodies fill the rest of the frame, so lane 0 alone fetches.
+    //
+    // The lane holds ten fetches in flight and is granted one a cycle, and
+    // each returns after the fixed nine cycles, so the ten pairs must leave on
+    // ten consecutive cycles. A lane short of a tag holds the tenth fetch
+    // until a candidate has been tested, which shows as a gap.
+    static task remote_candidates();
+        int spread;
+        for (int k = 0; k < FAR_LOW_FILL; k++)
+            add_centered(4096 * (2 * (k % 8)) + 2048, 4096 * (2 * (k / 8)) + 2048, 2048, 400, 400, 400, 15, 0);
+        add_box(34000, 33000, 33000, 38000, 36000, 36000, 15, 0);
+        for (int k = 0; k < FETCH_TAGS; k++)
+            add_box(36900 + 10 * k, 33000, 33000, 40000, 36000, 36000, 15, 1);
+        for (int k = 0; k < FAR_HIGH_FILL; k++)
+            add_centered(4096 * (2 * (k % 8)) + 2048, 4096 * (2 * (k / 8)) + 2048, 4096 * 12 + 2048,
+                         400, 400, 400, 15, 0);
+        run_frame();
+
+        if (last_pair_edges.size() != FETCH_TAGS) begin
+            fail($sformatf("ten remote candidates gave %0d pairs", last_pair_edges.size()));
+            return;
+        end
+        spread = last_pair_edges[FETCH_TAGS - 1] - last_pair_edges[0] + 1;
+        $display("ten remote candidates: pairs over %0d cycles", spread);
+        if (spread > FETCH_TAGS)
+            fail($sformatf("ten remote candidates of one group gave pairs over %0d cycles, not %0d", spread,
+                           FETCH_TAGS));
     endtask
 
     // Home body center on one axis, near the face toward the neighbor
