@@ -64,7 +64,7 @@ The faults found in the plan are listed below.
      - 9 and 6 tags sustain only 0.9 fetches and 0.86 lookups a cycle
      - Minor
      - 10 and 7 tags
-     - Performance model
+     - Performance model, ``+test=workload`` (ten remote candidates of one group leave their pairs on ten consecutive cycles)
    * - R8
      - Two query register sets give 10 to 11 cycles a group
      - Minor

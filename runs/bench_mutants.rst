@@ -70,20 +70,23 @@ and was not proved by a tool.
        are loaded by COUNTS, its 16 offset beats and SCATTER before a pass
        reads them. Only power changes.
    * - Lane
-     - 10, ``loads_local`` stuck at 0
+     - 10, ``loads_local`` stuck at 0 in set 2
      - Survives, frame time only
-     - A group's candidates then wait until its bodies are loaded even
-       when every load is local. Only the timing of the pair beats and the
-       summary moves. The workload frame takes 10,292 cycles against
-       10,047, within the limit of 16,000, and no figure of the
-       specification is tighter.
+     - The groups of query set 2 then wait until their bodies are loaded
+       before their candidates start, even when every load is local. Only
+       the timing of the pair beats and the summary moves. The workload
+       frame takes 10,292 cycles against 10,047, within the limit of
+       16,000. No document bounds the wait, and the performance model is
+       not close enough to the RTL to show it (section 5.2).
    * - Lane
      - 25, fetch tag 8 held busy
-     - Survives, frame time only
+     - Caught by the ten remote candidates of ``+test=workload``
+       (commit 1f8aa23)
      - Tag 8 reads busy in every cycle without a finished candidate, so
-       the lane runs with nine fetch tags, the case of item R7 of the design
-       review. The
-       workload frame takes 10,080 cycles against 10,047.
+       the lane runs with nine fetch tags, the case of item R7 of the
+       design review. The workload frame takes 10,080 cycles against
+       10,047, and the ten pairs of one group span 16 cycles against 10
+       (section 5.1).
    * - Top
      - 17, second stage of ``u_lane3``'s reset synchronizer ignores its
        reset
@@ -198,10 +201,140 @@ lines are the four ``default`` arms of case statements over enumerated
 states in ``top_frame``, ``top_reg_port`` (two) and ``top_sort_ctrl``,
 which no input reaches.
 
-5. Open
+5. Fetch tags and group loads
+=============================
+
+Lane mutants 10 and 25 change only when pairs leave. Each was made by hand
+in a scratch copy of ``rtl/`` outside the repository (not committed) and
+run with the bench of commit 1f8aa23 under Verilator, built as the
+sign-off command builds it.
+
+5.1 Ten fetches in flight
+-------------------------
+
+The workload run adds a 44-body frame after its figure. One body lies at
+the last position of lane 0's range, and ten static bodies in the next
+cell in x, all in lane 1's range, overlap it. The other 33 bodies lie in
+cells with no occupied neighbor. Lane 0 alone fetches, and its only
+fetches are these ten candidates of one group. The interface description
+(sections Lane ports and Fixed latencies) lets a lane hold ten fetches,
+grants it at most one a cycle and returns each after nine cycles without
+contention. The ten candidates therefore arrive on consecutive cycles,
+and their ten pairs must leave on ten consecutive cycles. The bench
+records the core edge of every pair beat and fails the run when the ten
+pairs span more than ten cycles. A lane with fewer tags holds its tenth
+fetch until a candidate has been tested. Item R7 of the design review now
+names this test beside the performance model.
+
+The results of the workload run on each copy are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Workload frame (cycles)
+     - Ten pairs span (cycles)
+     - Run
+   * - As committed
+     - 10,047
+     - 10
+     - BENCH PASS
+   * - Lane mutant 25
+     - 10,080
+     - 16
+     - BENCH FAIL
+   * - Lane mutant 10, set 2
+     - 10,292
+     - 10
+     - BENCH PASS
+
+.. code-block:: text
+
+   ten remote candidates: pairs over 16 cycles
+   ERROR at 19188.879 ns: ten remote candidates of one group gave pairs over 16 cycles, not 10
+   BENCH FAIL
+
+5.2 Candidates of a group with local loads
+------------------------------------------
+
+The check's mutant 10 is taken to be the comparator of query set 2 alone,
+since only a copy with set 2's flag stuck gives the check's figure of
+10,292 cycles. Copies with set 0 or set 1 stuck give 10,289 and 10,310,
+and one with all three stuck gives 10,434. These three ran with the bench
+of commit 291ed68, whose workload frame is the same, since the new frame
+follows it. A lane takes set 2 only while sets 0 and 1 hold groups, so a
+lone group never shows the mutant, and the 44-body frame above does not.
+
+The specification says that the next groups' loads and lookups overlap the
+current group's candidates, but it gives no time from a group's loads to
+its first candidate, so no bound on the wait can be taken from it. The
+performance model was tried as the reference. A trial bench, not
+committed, sent the model's own workload frames of seeds 1 to 10 (G = 4)
+and compared each frame time with the model's estimate.
+
+.. code-block:: text
+
+   model frame, seed 1: 10322 cycles, model 10135
+   model frame, seed 3: 10035 cycles, model 9931
+   model frame, seed 5: 10024 cycles, model 9874
+
+The RTL took 104 to 195 cycles (about 1% to 2%) more than the model on
+every seed, and the 44-body frame takes 722 cycles against the model's 653. The
+model is neither exact nor an upper bound on the RTL, so a check against
+it would need a margin taken from these runs, which is not a bound from a
+document. Mutant 10 stays a survivor.
+
+6. Results on commit 1f8aa23
+============================
+
+The run was ``signoff run signoff/bpe_lane.toml --only bench,coverage,mutants
+-j 2 --out build/signoff-tb-lane`` on commit 1f8aa23. The top's bench,
+which is the same file, and both design checks were run with ``--only
+design,bench`` and ``--only design`` into their own folders and passed
+(12 of 12 runs at the top, workload frame 10,047 cycles). The top's
+coverage and mutants were not run. The lane's figures before and after
+are compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit 834275b)
+     - After (commit 1f8aa23)
+   * - Lane bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - Lane mutants, all and control
+     - 26 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - Lane survivors
+     - 7, 8, 10, 25
+     - 7, 8, 10
+   * - Lane lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Workload frame
+     - 10,047 cycles
+     - 10,047 cycles
+   * - Mutants check
+     - 200 s
+     - 485 s
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 485 s
+           note: survivor 7 (all): rtl/bpe_sync.sv:18: u_reset_sync.stage1 stuck at 1
+           note: survivor 8 (all): rtl/bpe_clock_gate.sv:12: u_query_gate.test_enable inverted at pin SE of u_scatter_gate.u_gate
+           note: survivor 10 (all): rtl/lane_query.sv:923: 'group_stop[s] <= lane_end' stuck at 0, in the logic of u_query.loads_local
+
+The machine's load average was about 22 during the run, so its times are
+not comparable with those of section 4.
+
+7. Open
 =======
 
 The four equivalences rest on the reasons above and were not proved. Lane
-mutants 10 and 25 stay as survivors, since only the frame time shows them
-and the bench checks the frame time against the limit of 16,000 cycles
-alone. The lane still meets its bar of 26 with no margin.
+mutant 10 stays a survivor, since only the frame time shows it and neither
+a document nor the performance model bounds that time closely enough. The
+lane meets its bar of 26 with one mutant to spare. The top's mutant check
+was not run on commit 1f8aa23.

@@ -85,9 +85,9 @@ Open (each sign-off miss has a row in `signoff/pending` with its figure):
 - `make signoff` takes about 8 hours by the stage times of the sixth and
   seventh passes (Seventh pass, section 7), against the 6 hours asked of
   a release run.
-- Mutants: lane 10 and 25 survive and change only the frame time (10,292
-  and 10,080 cycles against 10,047); four more are shown equivalent by
-  argument, not by proof (`runs/bench_mutants.rst`).
+- Mutants: lane 10 survives and changes only the frame time (10,292
+  cycles against 10,047); four more are shown equivalent by argument, not
+  by proof (`runs/bench_mutants.rst`).
 
 ## Targets and results
 
@@ -112,7 +112,7 @@ is an estimate.
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (seventh pass), 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 20 of 20, top 28 of 30 and 20 of 20, bench of commit 834275b (four survivors shown equivalent, two that change only the frame time, `runs/bench_mutants.rst`) | `signoff run --only mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 20 of 20 (bench of commit 1f8aa23), top 28 of 30 and 20 of 20 (bench of commit 834275b); four survivors shown equivalent, one that changes only the frame time (`runs/bench_mutants.rst`) | `signoff run --only mutants` |
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
 of the project's own is needed. `signoff` checks the clock-pin slew at
