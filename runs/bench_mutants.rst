@@ -284,6 +284,23 @@ model is neither exact nor an upper bound on the RTL, so a check against
 it would need a margin taken from these runs, which is not a bound from a
 document. Mutant 10 stays a survivor.
 
+A check between query sets was considered next, since the specification
+(section Microarchitecture, Lane) describes the three sets alike and the
+same group might then be expected to give its pairs at the same times on
+set 2 as on set 0. The documents give no ground for it. They do not say
+which set a group takes, when a group starts, or how long its candidates
+may wait for the work of the other sets, and a group's start is not seen at
+the top's ports. In the RTL every ``QUERY`` command starts with set 0 and a
+group takes the lowest free set, so a group reaches set 0 with sets 1 and 2
+busy only after an earlier group has freed set 0 ahead of them. The scene
+that puts a group on set 0 therefore differs from the one that puts it on
+set 2 by more than the set, and no document bounds what that difference
+does to its pairs, so the tolerance of such a check would again be taken
+from measured runs. The one rule that the documents give for the sets, that
+the next groups' loads and lookups start while the current group's
+candidates finish, still holds under the mutant. No test was written for
+it and nothing was run.
+
 6. Results on commit 1f8aa23
 ============================
 
@@ -335,6 +352,7 @@ not comparable with those of section 4.
 
 The four equivalences rest on the reasons above and were not proved. Lane
 mutant 10 stays a survivor, since only the frame time shows it and neither
-a document nor the performance model bounds that time closely enough. The
+a document nor the performance model bounds that time closely enough, nor
+the time of a group on one query set against another (section 5.2). The
 lane meets its bar of 26 with one mutant to spare. The top's mutant check
 was not run on commit 1f8aa23.
