@@ -11,10 +11,11 @@
 # a net higher in the tree read up to 150 ps early with no wire, and the
 # repair then worked against that error.
 #
-# Hold is repaired on the global routes' parasitics, which give every new
-# buffer its wire. On the extracted parasitics alone, the lane's round
-# inserted chains of up to five hold buffers on bare nets, read 0.0 ps of
-# setup, and -40.7 ps once they were routed. The global routes read setup
+# Hold is repaired on the global routes' parasitics where they agree with
+# the extraction, since they give every new buffer its wire. On the
+# extracted parasitics alone, the lane's round inserted chains of up to
+# five hold buffers on bare nets, read 0.0 ps of setup, and -40.7 ps once
+# they were routed. The global routes read setup
 # better than the extraction, by ECO_SETUP_MARGIN as measured on each
 # level's routed database, which the hold repair there keeps free and the
 # setup repair after it aims at. Their hold reads better too at the worst
@@ -37,6 +38,48 @@ proc eco_report {label} {
     puts [format "eco: %-9s setup %8.1f ps  hold %8.1f ps  slew %d  cap %d" $label \
               [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
               [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Drivers of the nets with a slew miss, each sized to the next stronger cell
+# of its family and threshold voltage
+proc eco_size_slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_cells -of_objects $driver]
+        }
+    }
+    set sized 0
+    foreach cell [lsort -unique $drivers] {
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.+)x([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> family drive suffix]} continue
+        set stronger ""
+        foreach candidate [get_lib_cells -quiet */${family}x*_$suffix] {
+            set candidate_name [get_name $candidate]
+            if {![regexp "^${family}x(\[0-9\]+)_$suffix\$" $candidate_name -> candidate_drive]} continue
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $candidate_name]} {
+                    set barred 1
+                }
+            }
+            if {$barred} continue
+            if {$candidate_drive > $drive && ($stronger eq "" || $candidate_drive < $stronger_drive)} {
+                set stronger $candidate_name
+                set stronger_drive $candidate_drive
+            }
+        }
+        if {$stronger eq ""} continue
+        replace_cell $cell $stronger
+        incr sized
+    }
+    return $sized
 }
 
 proc eco_extract {spef} {
@@ -68,15 +111,33 @@ eco_report edited
 
 repair_design_helper
 eco_report design
+
+# Slew misses that the extraction still shows
+# The resizer judged most of the routed top's slew misses mended by its own
+# wire estimate (61 found, 15 buffers inserted, 53 left). A stronger driver
+# keeps each net's wires, so its extracted parasitics stay valid and the
+# next pass reads the true slew.
+for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
+    puts "eco: slew pass $pass, [eco_size_slew_drivers] drivers sized up"
+}
+eco_report sized
+
 repair_timing_helper -setup
 eco_report setup
 
 # Hold on the global routes, once the edits so far are routed (EST-0005).
-# The resizer cannot go back to the extracted parasitics after this.
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-estimate_parasitics -global_routing
-eco_report estimated
+# The resizer cannot go back to the extracted parasitics after this. A
+# level whose global routes read hold far from the extraction repairs it on
+# the extraction instead (ECO_HOLD_PARASITICS), where a new buffer's nets
+# read faster than routed, which errs on the safe side for hold.
+if {$::env(ECO_HOLD_PARASITICS) eq "global"} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    eco_report estimated
+} elseif {$::env(ECO_HOLD_PARASITICS) ne "extracted"} {
+    error "eco: ECO_HOLD_PARASITICS is $::env(ECO_HOLD_PARASITICS), not global or extracted"
+}
 # A hold repair that reaches its buffer limit stops with an error
 # (RSZ-0060), and what it has inserted by then stays.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose} message]} {
