@@ -16,7 +16,8 @@ LANE_LAYOUT_CONFIG = $(LANE_FLOW)/config.mk $(LANE_FLOW)/layout.mk
 
 LANE_CTS_INPUTS = $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
                   $(LANE_LAYOUT_CONFIG) $(LANE_FLOW)/flow.sdc $(LANE_FLOW)/func.sdc \
-                  $(CURDIR)/flow/common/tree_pre.tcl $(CURDIR)/flow/common/tree_post.tcl
+                  $(CURDIR)/flow/common/tree_pre.tcl $(CURDIR)/flow/common/tree_post.tcl \
+                  $(CURDIR)/flow/common/port_buffers.tcl
 
 LANE_GRT_INPUTS = $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_LAYOUT_CONFIG)
 
@@ -36,8 +37,9 @@ lane-grt: lane-cts
 	$(STAGE) $(LANE_RESULTS)/5_1_grt.odb "$(LANE_SETTINGS)" $(LANE_GRT_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-grt"
 
-# The lane's detailed route runs while the top waits for its views, so it
-# takes 14 threads. Its repair round runs beside the top's flow, on 8.
+# The lane's detailed routes take 14 threads. The first runs while the top
+# waits for its views, and the later ones beside the top's tree and global
+# routes, which keep about two cores busy.
 LANE_ROUTE_THREADS = 14
 
 lane-route: lane-grt
@@ -50,22 +52,24 @@ lane-route: lane-grt
 # Its hold repair on the global routes keeps this setup margin free, by
 # which the routed lane of the sixth pass read setup better on its global
 # routes than extracted (15.0 ps).
-LANE_ECO_ARGS = ECO_SETUP_MARGIN=15
+LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_PARASITICS=global
 
 lane-eco: lane-route
-	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 # Last hold endpoints and router violations of the repair round, fixed on
 # its extracted parasitics, then a full detailed route on 14 threads, as
-# the top waits for it. Its result is the routed lane that the final stage
-# reads.
+# the top waits for it. A round that left none is passed on as it is. The
+# result is the routed lane that the final stage reads.
 LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl
 
+LANE_FIX_ARGS = FIX_HOLD_FLOOR=6
+
 lane-fix: lane-eco
-	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS)" $(LANE_FIX_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix"
+	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_FIX_ARGS)" $(LANE_FIX_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) $(LANE_FIX_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix"
 	$(STAGE) $(LANE_RESULTS)/5_route.odb "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_5_fix.odb $(LANE_RESULTS)/5_5_fix.sdc -- \
 	  bash -c "cp $(LANE_RESULTS)/5_5_fix.odb $(LANE_RESULTS)/5_route.odb \
 	           && cp $(LANE_RESULTS)/5_5_fix.sdc $(LANE_RESULTS)/5_route.sdc"
@@ -127,7 +131,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(TOP_FLOW)/tree_pre.tcl $(CURDIR)/flow/common/tree_pre.tcl \
                  $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl $(CURDIR)/flow/common/balance.tcl \
                  $(CURDIR)/flow/common/leaves.tcl \
-                 $(CURDIR)/flow/common/tree_post.tcl \
+                 $(CURDIR)/flow/common/tree_post.tcl $(CURDIR)/flow/common/port_buffers.tcl \
                  $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
 
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
@@ -186,8 +190,8 @@ top-grt: top-cts
 # The top's detailed route runs alone, so it takes 14 threads.
 TOP_ROUTE_THREADS = 14
 
-# The lane's repair round routes on 8 threads with 19 GB at its peak and
-# the top's route on 14 with 28 GB, so the two never run together.
+# The lane's detailed routes take up to 19 GB and the top's 28 GB, so the
+# two never run together.
 top-route: top-grt | lane-fix
 	$(STAGE) $(TOP_RESULTS)/5_3_fillcell.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)" $(TOP_ROUTE_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) \
@@ -196,10 +200,12 @@ top-route: top-grt | lane-fix
 # Repair round on the routed top, as the lane's, on its extracted
 # parasitics and the final lane views that sign-off reads: slew, setup,
 # and hold up to its buffer limit, then a full detailed route.
-# Setup margin on the global routes as the lane's, by which the routed top
-# of commit 5c89015 read setup better on its global routes than extracted
-# (4.7 ps).
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=5
+# Hold is repaired on the extraction. On the routed top of the eighth pass
+# the global routes read setup 36.5 ps better than the extraction and hold
+# 66.6 ps worse, with 1,399 endpoints under the hold margin, so a repair
+# there buffers endpoints that meet. The setup margin covers the new
+# buffers' nets, which read faster without wire.
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \

@@ -60,6 +60,22 @@ close $file
 set violated [lsort -unique $violated]
 puts "fix: [llength $violated] nets in the last route's violations"
 
+# Nothing to fix
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, so a round that leaves less than FIX_HOLD_FLOOR is fixed too. The
+# database is copied, since this session's extraction has reworked its
+# wires.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack >= 0.0 && $hold_slack >= $::env(FIX_HOLD_FLOOR) && ![llength $violated]
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    puts "fix: nothing to fix, the repair round's database is passed on"
+    file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_fix.odb
+    file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_5_fix.sdc
+    file copy -force $::env(RESULTS_DIR)/5_5_fix_before.spef $::env(RESULTS_DIR)/5_5_fix_after.spef
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------

@@ -161,6 +161,11 @@ source $::env(TREE_SDC_FILE)
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
+# Ports that meet logic get their buffer here, ahead of routing. The
+# lane's repair round used to find 20 of them after the detailed route.
+source $::env(COMMON_FLOW_DIR)/port_buffers.tcl
+puts "tree_post: [buffer_bare_ports [ord::get_db_block] BUFx4_ASAP7_75t_R] ports buffered"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
