@@ -18,19 +18,15 @@
 # 50.1 fF of wire on a net of 152.9 um, 0.33 fF/um against the platform's
 # 0.173), so the signal wires count at 1.5 times the platform's resistance
 # and capacitance, which reproduced the global routes' 783 slew misses on
-# the same database (1.3 times: 180; 1.7 times: 2,538). It ends with a
-# global route from scratch.
-#
-# That route reshuffles the clock nets too. On the last top, 207 of 1,799
-# clock nets ran more than 1.3 times their bounding box plus 15 um, one
-# of them 373 um for a box of 110 um, which put 7.4 kOhm ahead of two
-# branch buffers. The units behind them came 250 ps late at the fast
-# corner, where wire delay weighs most, and failed hold by 170 ps. Every
-# route from scratch is therefore resistance-aware: on the same database
-# that cut the clock nets' wire by 13% and their excess over 1.3 times the
-# box from 4.4 mm to 0.8 mm, at twice the run time. The third round
-# balances again on the last routes, repairs hold on them, and routes
-# only the nets that it changed.
+# the same database (1.3 times: 180; 1.7 times: 2,538). Only the nets
+# that it changed are routed again. A route from scratch there took 36
+# minutes and reshuffled the clock nets, which the stage's first route
+# had laid resistance-aware. On an earlier top without that setting, 207
+# of 1,799 clock nets ran more than 1.3 times their bounding box plus
+# 15 um, which put up to 7.4 kOhm ahead of two branch buffers and failed
+# hold by 170 ps at the fast corner. The third round balances again on
+# the last routes, repairs hold on them, and routes only the nets that it
+# changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -50,9 +46,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$round == 3} {
-    global_route -start_incremental
-}
+global_route -start_incremental
 if {$round != 2} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_$corner.spef
@@ -99,10 +93,16 @@ if {$round == 2} {
     grt_repair_report timing
 }
 
-# The nets that the balance touches read without wire here, so hold reads
-# slightly worse than it is. The repair stops at its buffer limit with an
+# The last global routes left 52 slew misses, most of them x1 mux and
+# gate outputs driving 45 to 60 um to one register. The extraction after
+# detailed routing confirmed them (61), and the repair round there could
+# not mend them, so they are repaired here on the routes. The nets that
+# the balance touches read without wire here, so hold reads slightly
+# worse than it is. The hold repair stops at its buffer limit with an
 # error, and what it has inserted by then stays.
 if {$round == 3} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    grt_repair_report design
     if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
         puts "grt_repair: hold repair stopped: $message"
     }
@@ -116,16 +116,10 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
-# Global route again
+# Changed nets routed again
 # ----------------------------------------------------------------------------
 
-if {$round == 2} {
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt \
-        {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
-} elseif {$round == 3} {
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
