@@ -20,7 +20,9 @@ include $(LANE_FLOW_DIR)/synth.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA come from core_size.tcl on the make command line.
+# DIE_AREA and CORE_AREA come from core_size.tcl on the make command line,
+# which keeps the outline frozen with the RTL.
+export FROZEN_DIE_SIZE     = 114.48 183.60
 export FOOTPRINT_TCL       = $(LANE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/floorplan.tcl

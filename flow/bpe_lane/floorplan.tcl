@@ -77,6 +77,7 @@ foreach inst [concat $box_srams $sort_srams] {
 # an SRAM find room to fan out on M2 to M4.
 foreach inst [concat $box_srams $sort_srams] {
     pin_edge_blockage $inst 4.0 40
+    pin_edge_via_blockage $inst
 }
 
 # ----------------------------------------------------------------------------

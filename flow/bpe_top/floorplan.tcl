@@ -105,6 +105,7 @@ foreach inst [concat $lanes $banks $slices] {
 # edges get a 4 um strip held to 40% density for their fan-out.
 foreach inst [concat $banks $slices] {
     pin_edge_blockage $inst 4.0 40
+    pin_edge_via_blockage $inst
 }
 
 # ----------------------------------------------------------------------------

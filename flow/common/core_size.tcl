@@ -41,8 +41,22 @@ set margin 1.08
 set die_width  [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
-puts [format "core_size: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+puts [format "core_size: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um needed" \
           $cell_area $macro_area $width $height]
+
+# The outline was frozen with the RTL and handed to integration, so a
+# netlist that needs less keeps it, and one that needs more stops here.
+lassign $::env(FROZEN_DIE_SIZE) frozen_width frozen_height
+if {$die_width > $frozen_width + 1e-6 || $die_height > $frozen_height + 1e-6} {
+    error [format "core_size: needs %.3f x %.3f um, over the frozen %.3f x %.3f um" \
+               $die_width $die_height $frozen_width $frozen_height]
+}
+set die_width  $frozen_width
+set die_height $frozen_height
+set width      [expr {$die_width - 2 * $margin}]
+set height     [expr {$die_height - 2 * $margin}]
+
+puts [format "core_size: die %.3f x %.3f um" $die_width $die_height]
 
 set out [open $::env(RESULTS_DIR)/core_size.sh w]
 puts $out [format "die_area='0 0 %.3f %.3f'" $die_width $die_height]

@@ -38,3 +38,28 @@ proc pin_edge_blockage {inst width density} {
     $blockage setMaxDensity $density
     $blockage setSoft
 }
+
+# M5 blockage along the inside of a macro's pin edge. A V4 via dropped on
+# the M5 track there reaches past the 24 nm pin into the macro's M4
+# obstruction, and the detailed router once left such a short in place.
+# The strip stops 8 nm short of the pins' inner edge, so the track just
+# outside the macro keeps its via into the pin.
+proc pin_edge_via_blockage {inst} {
+    set block [$inst getBlock]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [$inst getBBox]
+    set layer [[[$block getDb] getTech] findLayer M5]
+    set pin   [expr {round(0.024 * $dbu)}]
+    set gap   [expr {round(0.008 * $dbu)}]
+    set depth [expr {round(0.120 * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set inner [expr {[$box xMax] - $pin}]
+        set x1 [expr {$inner - $depth}]
+        set x2 [expr {$inner - $gap}]
+    } else {
+        set inner [expr {[$box xMin] + $pin}]
+        set x1 [expr {$inner + $gap}]
+        set x2 [expr {$inner + $depth}]
+    }
+    odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]
+}
