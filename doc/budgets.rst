@@ -123,8 +123,7 @@ part of those misses from the top's repair).
 
 The worst flat slack through each group before the change, in ps, is
 below: setup at SS and hold at FF in functional mode, on the same
-netlists as section 2. The figures after closure come from the final
-flat run of the rebuilt lane and top, which has not yet been made.
+netlists as section 2.
 
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
 Group            Dir Setup Setup Setup Setup Hold  Hold  Hold  Hold
@@ -141,6 +140,29 @@ Group            Dir Setup Setup Setup Setup Hold  Hold  Hold  Hold
 ``serve_resp_``  out 359.7 329.8 388.9 261.3 10.7  2.2   6.5   26.4
 ``lookup_req_``  out 292.6 132.1 337.1 294.8 8.3   88.2  20.1  41.3
 ``pair_``        out 364.9 411.0 472.5 323.6 30.6  14.8  15.2  27.5
+================ === ===== ===== ===== ===== ===== ===== ===== =====
+
+The same figures after the rebuild are below, from ``make flat-timing``
+on the final netlists and extractions of the lane of the seventh pass and
+the top of the eighth pass (run record Eighth pass). Every group meets in
+every instance, and the session passed at every corner and mode. The run
+that closes the design replaces these figures.
+
+================ === ===== ===== ===== ===== ===== ===== ===== =====
+Group            Dir Setup Setup Setup Setup Hold  Hold  Hold  Hold
+                     lane0 lane1 lane2 lane3 lane0 lane1 lane2 lane3
+================ === ===== ===== ===== ===== ===== ===== ===== =====
+``ctrl_``        in  334.1 328.1 335.4 254.2 31.9  20.5  25.6  45.8
+``sort_in_``     in  344.4 379.4 374.4 345.9 25.8  15.2  26.9  32.1
+``box_in_``      in  311.3 289.8 326.5 307.3 34.3  23.5  27.1  26.4
+``serve_req_``   in  458.0 310.0 436.8 394.4 21.6  66.1  23.5  30.3
+``lookup_resp_`` in  221.0 243.2 352.2 242.9 24.4  33.8  11.8  7.3
+``rst_core_n``   in  429.7 417.3 463.3 402.5 27.4  25.5  17.8  38.9
+``sort_out_``    out 217.6 159.8 266.6 226.2 12.4  32.0  32.6  27.6
+``fetch_req_``   out 84.8  109.5 246.9 268.7 147.8 68.4  34.8  25.4
+``serve_resp_``  out 361.9 370.8 384.3 245.6 13.9  27.2  17.1  24.2
+``lookup_req_``  out 281.9 140.8 312.4 254.0 32.7  116.9 41.9  72.1
+``pair_``        out 428.9 363.9 438.8 400.6 30.9  39.1  42.0  42.7
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
 
 The scan groups have no functional path. After closure, each group must

@@ -482,6 +482,60 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - n/a
      - n/a
+   * - top-route-6
+     - 291ed68
+     - bpe_top
+     - Detailed route of top-grt-11 (95 min, 14 threads, beside other
+       runs), no violations; extracted with the lane's final views, flow
+       constraints, 61 slew pins
+     - -37.5
+     - n/a
+     - -14.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-eco-2
+     - ec5f6ee
+     - bpe_top
+     - Repair round: 36 slew drivers sized up on the extraction, hold
+       repaired on the extraction (385 buffers for 249 endpoints), full
+       detailed route; extracted, flow constraints, 2 slew pins
+     - +9.7
+     - n/a
+     - +7.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-final-3
+     - ec5f6ee
+     - bpe_top
+     - Final stage of top-eco-2 and full sign-off: setup and hold met at
+       every corner and mode, 2 slew pins over by 3.0 and 1.4 ps, IR
+       drop stopped on bump points off the derived outline (482.112 x
+       380.16 um)
+     - +6.0
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - 107,640
+     - 59.1%
+   * - top-grt-12
+     - 54e4a4f
+     - bpe_top
+     - Trial of the global-route stage from top-grt-11's tree database:
+       second round routes only its changed nets, third round repairs
+       slew; rounds in 25 min against 57; 18 slew pins on the final
+       global routes
+     - -35.6
+     - n/a
+     - +4.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -531,6 +585,10 @@ The runs that decided something have a record of their own.
        driver, the repair round's hold on global routes, the last-fix
        stage, the top's nets split at 60 um, and the run time of a
        release run
+   * - ``eighth_pass.rst``
+     - The top on the rebuilt lane through sign-off, slew drivers sized
+       on the extraction, the top's hold repaired on its extraction, the
+       SRAM pin short and the frozen outline, and run time
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

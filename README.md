@@ -16,36 +16,34 @@ planned size.
 
 ## Status
 
-Not signed off. The lane has been rebuilt in the seventh pass (run record
-Seventh pass) and the top is being rebuilt on it; the top's last full
-figures are still those of the top of commit 5c89015 around the lane of
-commit 9462b08 (run record Sixth pass). Every sign-off run's figures are
-in `runs/signoff.csv` or its run record, and each names its commit below.
+Not signed off. The last full builds are the lane of the seventh pass
+(run record Seventh pass, flow of commit 2e7178b) and the top of the
+eighth pass built on it (run record Eighth pass: the seventh pass's flow
+through global routing, then the repair round of commit ec5f6ee, run
+stage by stage by hand). Every sign-off run's figures are in
+`runs/signoff.csv` or its run record, and each names its commit below.
 
-- Lane, rebuilt from synthesis with the port budgets of the budget record
-  (`doc/budgets.rst`), its array registers kept one word each, views
-  without the clock port's driving cell, and the repair round's hold on
-  the global routes (flow of commit 0ea7798). Its full sign-off run gave
-  SIGNOFF FAIL with 26 checks passed, among them rtl (now proved in
-  full), drc, lvs, gatesim, electrical, clocks and ir (0.62% and 0.65%);
-  setup meets at every corner (+12.0 ps at SS); open were hold (-6.9 ps
-  at FF on two endpoints of `sort_in_wr0_entry[6]`, and -16.1 ps in shift
-  mode, since cleared by the shift constraints), one M4 short that the
-  router left at a sort SRAM pin, and the record of the changed figures.
-  After the last-fix stage (`make lane-fix`, commit 2e7178b) a second
-  full sign-off run gave SIGNOFF FAIL with 27 checks passed: setup
-  +12.4 ps and hold +6.9 ps, met at every corner and mode; routing (one
-  M4 short at a sort SRAM pin) and record (the new figures are not yet
-  recorded) fail, both with pending rows.
-- Top: rebuilt from placement on the rebuilt lane, with nets split at
-  60 um after placement repair and the tree constraints that time the
-  scan inputs' hold, through its tree and global-route stages (on the
-  final global routes setup -11.1 ps, hold -2.2 ps and 52 slew pins;
-  the top of commit 5c89015 had 144 slew pins at the same point). Its detailed route, repair
-  round, final stage and sign-off are still to run.
-- The lane's outline came out at 114.048 x 181.44 um, inside the frozen
-  114.48 x 183.60 um, since the flow sizes it from the synthesized area,
-  which the array-register fix reduced by 325 cells.
+- Lane (seventh pass): its full sign-off run gave SIGNOFF FAIL with 27
+  checks passed. Setup +12.4 ps and hold +6.9 ps are met at every corner
+  and mode. Routing fails on one M4 short at a sort SRAM pin, and record
+  on the figures not yet recorded.
+- Top (eighth pass): its full sign-off run gave SIGNOFF FAIL with 25
+  checks passed, among them drc, lvs, routing, rtl, gatesim, equiv and
+  clocks. Setup +6.0 ps and hold +7.9 ps are met at every corner in both
+  modes. Two slew pins are over the limit by 3.0 and 1.4 ps. The IR check
+  stopped, since this top took the lane's derived outline (482.112 x
+  380.16 um) and the bump points, placed on the frozen outline, lie off
+  it. levels fails on the lane's run and record on the changed figures.
+- Flat timing of the four lanes in the top passes at SS, TT and FF in
+  both modes, and every lane's port registers meet their slice within
+  30 ps (`doc/budgets.rst`, section 3).
+- The flow has changed since, and the changes reach the databases only
+  in the next run from a clean checkout: the lane keeps its frozen
+  114.48 x 183.60 um outline, every SRAM gets an M5 blockage inside its
+  pin edge against the lane's short, bare ports are buffered in the tree
+  stage, the top's global-route rounds route only changed nets and
+  repair slew on the last routes, and the lane's last fix passes a clean
+  repair round on without routing.
 
 The RTL is frozen at commit 48b0ef7. Figures name their run in
 `runs/README.rst`.
@@ -57,37 +55,36 @@ with coverage and mutants, and the directed test of review case D5; the
 lane's port budgets, derived once from the flat timing (`doc/budgets.rst`);
 constraints by mode, with the scan ports false in functional mode at both
 levels; scan insertion with every chain flushed by simulation on the final
-databases of the sixth pass; the four-state reset simulation; both levels
-to GDS with full sign-off runs; the functional checks of both levels on
-their final netlists (gatesim, equiv, lvs, rtl); clock-pin slew and port
-skew at both levels; IR drop at both levels; setup of the rebuilt lane;
-the project's own target checks, the flat timing script with its summary
+databases of the seventh (lane) and eighth (top) passes; the four-state
+reset simulation; both levels to GDS with full sign-off runs; the
+functional checks of both levels on their final netlists (gatesim, equiv,
+lvs, rtl); clock-pin slew and port skew at both levels; setup and hold of
+the rebuilt lane and top at every corner and mode; flat timing of the
+assembled top; the project's own target checks, the flat timing script with its summary
 by port group, and `make handoff`, each seen to fail on a bad input; the
 integration notes (`doc/integration.rst`); CI with coverage; the RTL
 freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Lane routing (seventh pass): one M4 short that the detailed router
-  left at a west-edge pin of one sort SRAM, in both of the rebuilt lane's
-  full routes. The lane of commit d8e9730, in the frozen outline, routed
-  clean; the rebuilt lane's outline is derived from its smaller
-  synthesized area and came out 2.16 um lower and 0.432 um narrower.
-- Top: the rebuilt top has not reached detailed routing. Its last full
-  sign-off (commit 5c89015, lane of commit 9462b08) left hold (-1.3 ps at
-  FF in func; -25.3 ps at SS in shift, from scan_in ports, which
-  `flow/bpe_top/tree.sdc` now times from the tree stage on) and slew (92
-  pins at SS; nets now split at 60 um after placement, 78 slew pins on
-  the rebuilt top's first global routes against 338) open.
-- Flat timing and the lanes' meeting with their slices: not yet run on
-  the rebuilt lane; the budget record's figures after closure wait for
-  it.
-- `make signoff` takes about 8 hours by the stage times of the sixth and
-  seventh passes (Seventh pass, section 7), against the 6 hours asked of
-  a release run.
+- Lane routing (seventh pass): one M4 short, the enclosure of a via on
+  the M5 track just inside a sort SRAM's pin edge. The M5 blockage
+  against it has not yet been through a detailed route.
+- Top: two slew pins (eighth pass, after its repair round sized up 36
+  drivers); the IR drop, which needs the top on its frozen outline; the
+  levels check, which needs a lane run that passes.
+- Outlines: the lane and top of the last builds are smaller than the
+  frozen outlines given in the integration notes. The flow now keeps the
+  frozen outlines; the next run rebuilds both levels on them.
+- `make signoff` takes about 7 to 7.5 hours by the stage times of the
+  seventh and eighth passes (Eighth pass, section 6), against the 6 hours
+  asked of a release run. A detailed route over kept wires stopped with
+  DRT-1231, so each repair round routes in full.
 - Mutants: lane 10 survives and changes only the frame time (10,292
-  cycles against 10,047); four more are shown equivalent by argument, not
-  by proof (`runs/bench_mutants.rst`).
+  cycles against 10,047); no document bounds the delay it adds. Four more
+  are shown equivalent by argument, not by proof
+  (`runs/bench_mutants.rst`).
+- Release 1.0 has not been cut.
 
 ## Targets and results
 
@@ -97,18 +94,18 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +12.4 ps, hold +6.9 ps, every corner and mode (seventh pass, flow of commit 2e7178b); top setup +1.8 ps, hold -1.3 ps in func at FF and -25.3 ps in shift at SS (commit 5c89015, lane of commit 9462b08); extracted, full runs | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +12.4 ps, hold +6.9 ps (seventh pass, flow of commit 2e7178b); top setup +6.0 ps, hold +7.9 ps (eighth pass, repair round of commit ec5f6ee); every corner and mode, extracted, full runs; flat timing of the assembled top passes (eighth pass) | `signoff run` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
 | Pair stream delays | 355 ps | in the top's SDC | `signoff` sdc |
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
-| Partition utilization | 52% | 52.01% (routed lane after its repair round, commit d8e9730) | `make targets` |
+| Partition utilization | 52% | 52.76% on the derived outline of the seventh pass's lane, a miss (52.01% for the lane of commit d8e9730 on the frozen outline, which the flow now keeps) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 9.05% overall, lane 9.80%, top 6.64% (final databases, lane of commit d8e9730, top of commit 5c89015) | `make targets` |
-| Static IR drop | within 3% per rail | summed over the levels VDD 2.158%, VSS 2.467%; lane 0.69% and 0.79% (commit d8e9730), top 1.46% and 1.67% (commit 5c89015) | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | lane 20 of 350 to 352; top at most 350; all flushed on the final databases (lane of commit d8e9730, top of commit 5c89015) | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of commit d8e9730, top of commit 5c89015) | `make targets` |
+| SLVT share | at most 32% of cells | 9.56% overall, lane 10.14%, top 7.78% (final databases, lane of the seventh pass, top of the eighth) | `make targets` |
+| Static IR drop | within 3% per rail | lane 0.62% and 0.65% (seventh pass); top not judged on the eighth pass's derived outline (the bump points lie off it); summed over the levels VDD 2.158%, VSS 2.467% for the lane of commit d8e9730 and top of commit 5c89015 | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | lane 20 chains of at most 351, top 109 chains of at most 349; all flushed on the final databases (lane of the seventh pass, top of the eighth) | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of the seventh pass, top of the eighth) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (seventh pass), 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
@@ -137,8 +134,8 @@ simulation, the target checks and the flat timing. It runs in two
 phases with `make -k -j 3`: the lane's flow and sign-off beside the top's
 flow, then the top's sign-off beside the project checks. Every step runs
 even when another one fails, and the target fails if any did. By the
-stage times of the sixth and seventh passes it takes about 8 hours
-(Seventh pass, section 7).
+stage times of the seventh and eighth passes it takes about 7 to 7.5
+hours (Eighth pass, section 6).
 
 Other targets:
 
