@@ -265,6 +265,9 @@ databases (``tests/scan/run.sh check``) passed: the lane's 20 chains and
 the top's 109, 600 cycles each, no failure. ``make targets`` missed the
 lane's utilization (52.76% against 52% within 0.5, again from the derived
 outline) and could not judge IR drop, for the same reason as ``ir``.
+``make handoff`` then built the views of both levels from these final
+databases and passed, with 26 files in its manifest. They carry the
+derived outlines, so they are not the views of a release.
 
 9. Not run and open
 ===================
