@@ -141,7 +141,12 @@ and not from the pins' alignment.
 Each SRAM now gets an M5 blockage from 120 nm to 8 nm inside its pins'
 inner edge. It takes the M5 tracks over the SRAM's edge, whose vias would
 reach into the obstruction, and leaves the track just outside the SRAM,
-whose via lands on the pin. The top's SRAMs get the same blockage.
+whose via lands on the pin. The top's SRAMs get the same blockage. The
+lane's flow with the blockage and the frozen outline, from synthesis
+through its detailed route (commit d771d93, in a scratch folder), routed
+clean: no violation after the sixth iteration, in 38 minutes on 14
+threads with 20.6 GB at its peak. Its repair round and sign-off have not
+run.
 
 The rebuilt lane's outline had also moved from the frozen 114.48 x
 183.60 um to 114.048 x 181.44 um, since ``core_size.tcl`` sized the die
@@ -272,10 +277,10 @@ derived outlines, so they are not the views of a release.
 9. Not run and open
 ===================
 
-- The lane was not rebuilt in this pass. Its M5 blockage and frozen
-  outline have been checked on a floorplan and its global routes, not
-  through a detailed route, so the short stays open until the next full
-  run.
+- The lane's databases were not replaced in this pass. Its flow with the
+  M5 blockage and the frozen outline routed clean in a scratch folder
+  (section 5), but the signed-off lane still carries the short, which
+  stays open until the next full run.
 - The port buffers in the tree stage, the top's changed global-route
   rounds (except in the trial of section 6), and the last fix's copy of a
   clean round have not run in the flow.

@@ -68,8 +68,9 @@ freeze.
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
 - Lane routing (seventh pass): one M4 short, the enclosure of a via on
-  the M5 track just inside a sort SRAM's pin edge. The M5 blockage
-  against it has not yet been through a detailed route.
+  the M5 track just inside a sort SRAM's pin edge. The flow's M5
+  blockage against it, with the frozen outline, routed a scratch lane
+  clean (Eighth pass, section 5); the signed-off lane is not yet rebuilt.
 - Top: two slew pins (eighth pass, after its repair round sized up 36
   drivers); the IR drop, which needs the top on its frozen outline; the
   levels check, which needs a lane run that passes.
