@@ -144,7 +144,7 @@ TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_L
 
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
                  $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/tree.sdc $(CURDIR)/flow/common/eco.tcl \
-                 $(CURDIR)/flow/common/port_buffers.tcl \
+                 $(TOP_FLOW)/eco_route.tcl $(CURDIR)/flow/common/port_buffers.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
@@ -205,7 +205,11 @@ top-route: top-grt | lane-fix
 # 66.6 ps worse, with 1,399 endpoints under the hold margin, so a repair
 # there buffers endpoints that meet. The setup margin covers the new
 # buffers' nets, which read faster without wire.
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted
+# The round is routed over the wires of the nets that it leaves alone
+# (eco_route.tcl), since its full detailed route took 84 minutes in the
+# eighth pass for 385 hold buffers and 44 resized cells.
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted \
+               ECO_ROUTE_TCL=$(TOP_FLOW)/eco_route.tcl ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \

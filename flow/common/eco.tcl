@@ -90,6 +90,37 @@ proc eco_extract {spef} {
     }
 }
 
+# The detailed route of the round. A level may route its round over the
+# wires of the nets that the round leaves alone, in a file of its own
+# (ECO_ROUTE_TCL) that defines eco_route_snapshot, called before the
+# edits, and eco_route in place of the procedures below.
+#
+# Here the detailed router routes every net that has guides, over any wires
+# left in place, so every signal wire goes and the block is routed again
+# from the guides that the global router has brought up to date. Keeping
+# the wires of the nets that the round left alone and clearing their
+# guides was tried: on a lane with 22 nets unrouted (125 guides) the
+# first iteration read 33 violations at 40% (stopped there), but on the
+# top after a repair of 535 buffers it read 295,349 at 10%, with 21 GB
+# and rising, and was stopped.
+proc eco_route_snapshot {} {
+}
+
+proc eco_route {route_args} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "eco: wires of $destroyed nets removed"
+    detailed_route {*}$route_args
+}
+
+if {[env_var_exists_and_non_empty ECO_ROUTE_TCL]} {
+    source $::env(ECO_ROUTE_TCL)
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics of the routed block
 # ----------------------------------------------------------------------------
@@ -98,6 +129,7 @@ define_process_corner -ext_model_index 0 X
 eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_report before
 
+eco_route_snapshot
 remove_fillers
 global_route -start_incremental
 
@@ -158,28 +190,12 @@ detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router routes every net that has guides, over any wires
-# left in place, so every signal wire goes and the block is routed again
-# from the guides that the global router has brought up to date. Keeping
-# the wires of the nets that the round left alone and clearing their
-# guides was tried: on a lane with 22 nets unrouted (125 guides) the
-# first iteration read 33 violations at 40% (stopped there), but on the
-# top after a repair of 535 buffers it read 295,349 at 10%, with 21 GB
-# and rising, and was stopped.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-}
-puts "eco: wires of $destroyed nets removed"
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
                     -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-detailed_route {*}$route_args
+eco_route $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "eco: design has unrouted nets"
