@@ -63,9 +63,12 @@ lane-eco: lane-route
 # the top waits for it. A round that left none is passed on as it is. The
 # result is the routed lane that the final stage reads.
 LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_LAYOUT_CONFIG) \
-                  $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl
+                  $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl \
+                  $(CURDIR)/flow/common/slew_split.tcl
 
-LANE_FIX_ARGS = FIX_HOLD_FLOOR=6
+# Nets still over the slew limit have their loads cut into groups of 24
+# behind new buffers (slew_split.tcl).
+LANE_FIX_ARGS = FIX_HOLD_FLOOR=6 SLEW_SPLIT_LOADS=24
 
 lane-fix: lane-eco
 	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_FIX_ARGS)" $(LANE_FIX_INPUTS) -- \

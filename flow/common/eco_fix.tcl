@@ -77,11 +77,19 @@ if {$setup_slack >= 0.0 && $hold_slack >= $::env(FIX_HOLD_FLOOR) && ![llength $v
 }
 
 # ----------------------------------------------------------------------------
-# Hold
+# Slew and hold
 # ----------------------------------------------------------------------------
 
 remove_fillers
 global_route -start_incremental
+
+# Nets that miss slew on the extraction, which repair_design cannot read
+source $::env(COMMON_FLOW_DIR)/slew_split.tcl
+if {[sta::max_slew_violation_count] > 0} {
+    split_slew_nets
+    fix_report split
+}
+
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
     puts "fix: hold repair stopped: $message"
 }
