@@ -64,11 +64,13 @@ lane-eco: lane-route
 # result is the routed lane that the final stage reads.
 LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl \
-                  $(CURDIR)/flow/common/slew_split.tcl
+                  $(CURDIR)/flow/common/slew_split.tcl $(CURDIR)/flow/common/eco_route.tcl
 
-# Nets still over the slew limit have their loads cut into groups of 24
-# behind new buffers (slew_split.tcl).
-LANE_FIX_ARGS = FIX_HOLD_FLOOR=6 SLEW_SPLIT_LOADS=24
+# Nets over 24 loads whose worst load reaches 85% of the slew limit have
+# their loads cut into groups of 24 behind new buffers (slew_split.tcl),
+# and the fix routes only the nets that it touched (eco_route.tcl).
+LANE_FIX_ARGS = FIX_HOLD_FLOOR=6 SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 \
+                ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
 
 lane-fix: lane-eco
 	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_FIX_ARGS)" $(LANE_FIX_INPUTS) -- \
@@ -147,7 +149,7 @@ TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_L
 
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
                  $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/tree.sdc $(CURDIR)/flow/common/eco.tcl \
-                 $(TOP_FLOW)/eco_route.tcl $(CURDIR)/flow/common/port_buffers.tcl \
+                 $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/port_buffers.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
@@ -212,7 +214,7 @@ top-route: top-grt | lane-fix
 # (eco_route.tcl), since its full detailed route took 84 minutes in the
 # eighth pass for 385 hold buffers and 44 resized cells.
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted \
-               ECO_ROUTE_TCL=$(TOP_FLOW)/eco_route.tcl ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
+               ECO_ROUTE_TCL=$(CURDIR)/flow/common/eco_route.tcl ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \

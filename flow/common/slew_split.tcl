@@ -9,7 +9,13 @@
 # nets of 47 to 72 loads behind BUFx5 and BUFx10 placement buffers (up to
 # 347 ps against 320). Their wires, not their drivers, make the slew.
 #
-# split_slew_nets takes each net that still misses slew, sorts its loads
+# The same nets read 0 misses after the repair round's detailed route and
+# 33 after the last fix's, so a net within a few percent of the limit goes
+# over or under with each route. A net of more than SLEW_SPLIT_LOADS loads
+# is therefore split when its worst load reaches SLEW_SPLIT_FRACTION of
+# the limit, not only when it misses.
+#
+# split_slew_nets takes each such net, sorts its loads
 # along the longer side of their bounding box, cuts them into groups of at
 # most SLEW_SPLIT_LOADS, and drives each group from a new buffer at the
 # group's centre, of the driver's threshold voltage. The net that the
@@ -33,12 +39,38 @@ proc slew_split_violating_nets {} {
     return [lsort -unique $nets]
 }
 
+# Nets of more than SLEW_SPLIT_LOADS loads whose worst load reaches
+# SLEW_SPLIT_FRACTION of the slew limit
+proc slew_split_crowded_nets {} {
+    set slew_limit [sta::max_slew_check_limit]
+    if {$slew_limit <= 0.0} {
+        error "slew_split: no slew limit found"
+    }
+    set threshold [expr {$::env(SLEW_SPLIT_FRACTION) * $slew_limit}]
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getITermCount] <= $::env(SLEW_SPLIT_LOADS)} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst >= $threshold} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
 proc split_slew_nets {} {
     set block [ord::get_db_block]
     set limit $::env(SLEW_SPLIT_LOADS)
     set inserted 0
     set split 0
-    foreach name [slew_split_violating_nets] {
+    foreach name [lsort -unique [concat [slew_split_violating_nets] [slew_split_crowded_nets]]] {
         set net [get_nets $name]
         set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $drivers] != 1} {

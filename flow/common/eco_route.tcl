@@ -1,10 +1,12 @@
 # ============================================================================
-# eco_route.tcl : the top's repair round routed over the wires it leaves
+# eco_route.tcl : a repair round routed over the wires that it leaves
 # ============================================================================
 
-# Sourced by flow/common/eco.tcl (ECO_ROUTE_TCL). A full detailed route of
-# the top takes 75 to 95 minutes, while a repair round adds some hundred
-# buffers and resizes a few cells. Here only the nets that the round
+# Sourced by flow/common/eco.tcl (ECO_ROUTE_TCL, the top) and by
+# flow/common/eco_fix.tcl, after each has defined its full route as
+# eco_route. A full detailed route of the top takes 75 to 95 minutes and
+# the lane's about 40, while a repair round adds some hundred buffers and
+# resizes a few cells. Here only the nets that the round
 # touched lose their wires, and the detailed router routes them among the
 # wires of the rest, from the guides that the global router keeps for
 # every net and brings up to date for the changed ones.
@@ -16,8 +18,8 @@
 # removed too. A pin that still finds no access point stops the router
 # with DRT-1231: the nets of that pin's cell then lose their wires as well
 # and the route runs again, at most ECO_ROUTE_RETRIES times. A route that
-# still stops, or ends with violations, gives way to the full route of
-# flow/common/eco.tcl (every signal wire removed).
+# still stops, or ends with violations, gives way to the caller's full
+# route (every signal wire removed).
 
 rename eco_route eco_route_full
 
