@@ -62,7 +62,8 @@ lane-eco: lane-route
 # its extracted parasitics, then a full detailed route on 14 threads, as
 # the top waits for it. A round that left none is passed on as it is. The
 # result is the routed lane that the final stage reads.
-LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_LAYOUT_CONFIG) \
+LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_4_eco_after.spef \
+                  $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl \
                   $(CURDIR)/flow/common/slew_split.tcl $(CURDIR)/flow/common/eco_route.tcl
 
@@ -149,7 +150,8 @@ TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_L
 
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
                  $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/tree.sdc $(CURDIR)/flow/common/eco.tcl \
-                 $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/port_buffers.tcl \
+                 $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/extract.tcl \
+                 $(CURDIR)/flow/common/port_buffers.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
@@ -212,14 +214,17 @@ top-route: top-grt | lane-fix
 # buffers' nets, which read faster without wire.
 # The round is routed over the wires of the nets that it leaves alone
 # (eco_route.tcl), since its full detailed route took 84 minutes in the
-# eighth pass for 385 hold buffers and 44 resized cells.
+# eighth pass for 385 hold buffers and 44 resized cells. It therefore
+# reads an extraction of the routed top made in a session of its own.
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted \
                ECO_ROUTE_TCL=$(CURDIR)/flow/common/eco_route.tcl ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	             RUN_LOG_NAME_STEM=5_4_eco"
+	  bash -c "$(TOP_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	             EXTRACT_DB=$(TOP_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
+	           && $(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
+	             run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
 	           && cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc"

@@ -125,8 +125,19 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_TCL]} {
 # Parasitics of the routed block
 # ----------------------------------------------------------------------------
 
+# A level that routes the round over the wires it keeps (ECO_ROUTE_TCL)
+# reads an extraction made in a session of its own (ECO_SPEF), since an
+# extraction reworks the wires in the database: a detailed route over
+# wires so reworked read 595,000 violations at 30% of its first iteration
+# on the lane of the ninth pass.
 define_process_corner -ext_model_index 0 X
-eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+if {[env_var_exists_and_non_empty ECO_SPEF]} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+} else {
+    eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 eco_report before
 
 eco_route_snapshot

@@ -61,8 +61,14 @@ proc fix_extract {spef} {
 # Parasitics and violations of the routed block
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-fix_extract $::env(RESULTS_DIR)/5_5_fix_before.spef
+# The repair round's own extraction of the database that it wrote is read,
+# not extracted again here: an extraction reworks the wires in the
+# database, and a detailed route over wires so reworked read 595,000
+# violations at 30% of its first iteration on the lane of the ninth pass
+# (stopped there), where the wires it kept were to be left alone.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
 fix_report before
 
 # Nets named in the last route's violations
@@ -90,7 +96,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= $::env(FIX_HOLD_FLOOR) && ![llength $v
     puts "fix: nothing to fix, the repair round's database is passed on"
     file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_fix.odb
     file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_5_fix.sdc
-    file copy -force $::env(RESULTS_DIR)/5_5_fix_before.spef $::env(RESULTS_DIR)/5_5_fix_after.spef
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_after.spef $::env(RESULTS_DIR)/5_5_fix_after.spef
     exit
 }
 
@@ -145,5 +151,6 @@ check_placement
 # Written before the last extraction, as in the repair round
 orfs_write_db $::env(RESULTS_DIR)/5_5_fix.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_fix.sdc
+define_process_corner -ext_model_index 0 X
 fix_extract $::env(RESULTS_DIR)/5_5_fix_after.spef
 fix_report after
