@@ -25,7 +25,7 @@ LANE_ROUTE_INPUTS = $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LA
 
 LANE_ECO_INPUTS = $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco.tcl \
-                  $(CURDIR)/flow/common/port_buffers.tcl
+                  $(CURDIR)/flow/common/port_buffers.tcl $(CURDIR)/flow/common/slew_split.tcl
 
 LANE_FINAL_INPUTS = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_LAYOUT_CONFIG)
 
@@ -52,7 +52,8 @@ lane-route: lane-grt
 # Its hold repair on the global routes keeps this setup margin free, by
 # which the routed lane of the sixth pass read setup better on its global
 # routes than extracted (15.0 ps).
-LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_PARASITICS=global
+LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_PARASITICS=global ECO_HOLD_FLOOR=6 \
+                SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
 
 lane-eco: lane-route
 	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
@@ -65,13 +66,11 @@ lane-eco: lane-route
 LANE_FIX_INPUTS = $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_4_eco_after.spef \
                   $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco_fix.tcl \
-                  $(CURDIR)/flow/common/slew_split.tcl $(CURDIR)/flow/common/eco_route.tcl
+                  $(CURDIR)/flow/common/slew_split.tcl
 
 # Nets over 24 loads whose worst load reaches 85% of the slew limit have
-# their loads cut into groups of 24 behind new buffers (slew_split.tcl),
-# and the fix routes only the nets that it touched (eco_route.tcl).
-LANE_FIX_ARGS = FIX_HOLD_FLOOR=6 SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 \
-                ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
+# their loads cut into groups of 24 behind new buffers (slew_split.tcl).
+LANE_FIX_ARGS = FIX_HOLD_FLOOR=6 SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
 
 lane-fix: lane-eco
 	$(STAGE) $(LANE_RESULTS)/5_5_fix.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_FIX_ARGS)" $(LANE_FIX_INPUTS) -- \
@@ -150,8 +149,7 @@ TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_L
 
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
                  $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/tree.sdc $(CURDIR)/flow/common/eco.tcl \
-                 $(CURDIR)/flow/common/eco_route.tcl $(CURDIR)/flow/common/extract.tcl \
-                 $(CURDIR)/flow/common/port_buffers.tcl \
+                 $(CURDIR)/flow/common/port_buffers.tcl $(CURDIR)/flow/common/slew_split.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
@@ -212,19 +210,13 @@ top-route: top-grt | lane-fix
 # 66.6 ps worse, with 1,399 endpoints under the hold margin, so a repair
 # there buffers endpoints that meet. The setup margin covers the new
 # buffers' nets, which read faster without wire.
-# The round is routed over the wires of the nets that it leaves alone
-# (eco_route.tcl), since its full detailed route took 84 minutes in the
-# eighth pass for 385 hold buffers and 44 resized cells. It therefore
-# reads an extraction of the routed top made in a session of its own.
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted \
-               ECO_ROUTE_TCL=$(CURDIR)/flow/common/eco_route.tcl ECO_ROUTE_HALO=0.5 ECO_ROUTE_RETRIES=2
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted ECO_HOLD_FLOOR=6 \
+               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	             EXTRACT_DB=$(TOP_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
-	           && $(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
-	             run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	             RUN_LOG_NAME_STEM=5_4_eco"
 	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
 	           && cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc"

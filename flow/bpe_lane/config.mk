@@ -41,7 +41,14 @@ export MAX_ROUTING_LAYER     = M6
 
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement ran ten inflation rounds on the lane of the
+# ninth pass without reaching its target (weighted congestion 1.061 to
+# 1.069), kept 0.17% of inflation, and took 30.5 of the stage's 44
+# minutes. Placed without it (5.3 minutes for global placement and 10 for
+# the stage, on 4 threads), the same floorplan routed globally in the same
+# time without overflow, and read 1.3 ps better setup and no slew miss
+# against 30 on its global routes.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core 0 20
 export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_place.tcl

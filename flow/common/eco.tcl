@@ -90,22 +90,12 @@ proc eco_extract {spef} {
     }
 }
 
-# The detailed route of the round. A level may route its round over the
-# wires of the nets that the round leaves alone, in a file of its own
-# (ECO_ROUTE_TCL) that defines eco_route_snapshot, called before the
-# edits, and eco_route in place of the procedures below.
-#
-# Here the detailed router routes every net that has guides, over any wires
+# The detailed router routes every net that has guides, over any wires
 # left in place, so every signal wire goes and the block is routed again
-# from the guides that the global router has brought up to date. Keeping
-# the wires of the nets that the round left alone and clearing their
-# guides was tried: on a lane with 22 nets unrouted (125 guides) the
-# first iteration read 33 violations at 40% (stopped there), but on the
-# top after a repair of 535 buffers it read 295,349 at 10%, with 21 GB
-# and rising, and was stopped.
-proc eco_route_snapshot {} {
-}
-
+# from the guides that the global router has brought up to date. Routing
+# only the nets that the round touched, over the wires of the others, was
+# tried three times (eighth and ninth passes' run records) and cost more
+# than it saved.
 proc eco_route {route_args} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -117,30 +107,33 @@ proc eco_route {route_args} {
     detailed_route {*}$route_args
 }
 
-if {[env_var_exists_and_non_empty ECO_ROUTE_TCL]} {
-    source $::env(ECO_ROUTE_TCL)
-}
-
 # ----------------------------------------------------------------------------
 # Parasitics of the routed block
 # ----------------------------------------------------------------------------
 
-# A level that routes the round over the wires it keeps (ECO_ROUTE_TCL)
-# reads an extraction made in a session of its own (ECO_SPEF), since an
-# extraction reworks the wires in the database: a detailed route over
-# wires so reworked read 595,000 violations at 30% of its first iteration
-# on the lane of the ninth pass.
 define_process_corner -ext_model_index 0 X
-if {[env_var_exists_and_non_empty ECO_SPEF]} {
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-} else {
-    eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_report before
 
-eco_route_snapshot
+# A routed block that needs no repair is passed on as it is, with the
+# detailed route's report as the round's, so that the round costs no
+# second detailed route (84 minutes on the top of the eighth pass). Hold
+# must reach ECO_HOLD_FLOOR, since flat timing reads hold inside a block 4
+# to 6 ps worse than the block alone, and no net of many loads may come
+# near the slew limit (slew_split.tcl).
+source $::env(COMMON_FLOW_DIR)/slew_split.tcl
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0
+    && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ECO_HOLD_FLOOR)
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && ![llength [slew_split_crowded_nets]]} {
+    puts "eco: nothing to repair, the routed database is passed on"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+    file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+    exit
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -164,6 +157,13 @@ for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count] > 0} {incr pass}
     puts "eco: slew pass $pass, [eco_size_slew_drivers] drivers sized up"
 }
 eco_report sized
+
+# Nets of many loads that still miss slew, or come near it, have their
+# loads split behind new buffers (slew_split.tcl): a stronger driver left
+# the lane's 47 to 72 load nets over the limit, and the same nets read 0
+# or 33 misses from one route to the next.
+split_slew_nets
+eco_report split
 
 repair_timing_helper -setup
 eco_report setup

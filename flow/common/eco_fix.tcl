@@ -9,11 +9,11 @@
 # -6.9 ps at FF on two endpoints, and one M4 short at an SRAM pin). Hold is
 # repaired here on the extracted parasitics, where a new buffer's nets have
 # no wire and read faster than routed, which errs on the safe side for
-# hold. Nets of many loads near the slew limit are split first. Only the
-# nets that the fix touched are routed again, over the wires of the others
-# with every guide kept (eco_route.tcl). With the guides of the untouched
-# nets cleared instead, such a route (1,848 nets on the lane) read 627,468
-# violations at 30% of the first iteration and was stopped.
+# hold. Nets of many loads near the slew limit are split first. The block
+# is then routed again from the updated guides. Routing only the nets that
+# the fix touched over the wires of the others was tried twice, with the
+# guides of the others cleared and with every guide kept: see the
+# ninth pass's run record (section 4) for why every wire is routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -33,21 +33,6 @@ proc fix_report {label} {
 }
 
 source $::env(COMMON_FLOW_DIR)/slew_split.tcl
-
-# The fix is routed as the top's repair round is (eco_route.tcl): only the
-# nets that it touched lose their wires, with the full route below as the
-# fallback.
-proc eco_route {route_args} {
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-    puts "fix: wires of $destroyed nets removed"
-    detailed_route {*}$route_args
-}
-source $::env(COMMON_FLOW_DIR)/eco_route.tcl
 
 proc fix_extract {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -104,7 +89,6 @@ if {$setup_slack >= 0.0 && $hold_slack >= $::env(FIX_HOLD_FLOOR) && ![llength $v
 # Slew and hold
 # ----------------------------------------------------------------------------
 
-eco_route_snapshot
 remove_fillers
 global_route -start_incremental
 
@@ -129,12 +113,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Routing
 # ----------------------------------------------------------------------------
 
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+puts "fix: wires of $destroyed nets removed"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/fix_maze.log \
                     -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-eco_route $route_args
+detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
 if {![design_is_routed]} {
     error "fix: design has unrouted nets"
