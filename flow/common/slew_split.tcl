@@ -21,6 +21,9 @@
 # group's centre, of the driver's threshold voltage. The net that the
 # driver keeps then has only the new buffers as loads. The new nets have no
 # wire until they are routed, so the caller routes and extracts again.
+# The buffers and their nets take different names: insert_buffer appends
+# the same number to both, and a cell and a net of one name stopped the
+# sign-off's netlist reader (ninth pass).
 
 proc slew_split_violating_nets {} {
     sta::redirect_string_begin
@@ -120,7 +123,7 @@ proc split_slew_nets {} {
             set cx [$block dbuToMicrons [expr {$sx / [llength $group]}]]
             set cy [$block dbuToMicrons [expr {$sy / [llength $group]}]]
             insert_buffer -buffer_cell BUFx8_$suffix -net $net -load_pins $pins \
-                -location [list $cx $cy] -buffer_name slew_split -net_name slew_split
+                -location [list $cx $cy] -buffer_name slew_split_buf -net_name slew_split_net
             incr inserted
         }
         incr split
