@@ -536,6 +536,100 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - n/a
      - n/a
+   * - lane-route-5
+     - d771d93
+     - bpe_lane
+     - Frozen outline (114.48 x 183.60 um), M5 blockage inside each SRAM
+       pin edge, tree-stage port buffers; synthesis through detailed
+       route in a scratch folder (38 min, 14 threads), no violations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - lane-eco-4
+     - 6f87942
+     - bpe_lane
+     - Repair round of lane-route-5: 2 slew drivers sized, 7 hold buffers
+       on the global routes, full detailed route (47.8 min, 14 threads);
+       extracted, flow constraints, no slew miss
+     - +18.7
+     - n/a
+     - -2.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-fix-2
+     - 629e453
+     - bpe_lane
+     - Last fix of lane-eco-4: hold repaired on the extraction, full
+       detailed route; extracted, flow constraints, 33 slew pins on three
+       high-fanout nets
+     - +21.6
+     - n/a
+     - +6.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-fix-3
+     - e5e152e
+     - bpe_lane
+     - Last fix of lane-eco-4 again: 9 buffers split three nets, route of
+       the 699 touched nets over kept wires stopped by DRT-1231, then 143
+       violations left; the full route that followed in the same session
+       left the same 143, which the sign-off's drc does not find;
+       extracted, flow constraints, no slew miss
+     - +20.5
+     - n/a
+     - +7.6
+     - n/a
+     - 143
+     - n/a
+     - n/a
+   * - lane-final-2
+     - 13b18e3
+     - bpe_lane
+     - Final stage of lane-fix-3 and full sign-off: SIGNOFF FAIL, 19
+       passed (drc, lvs, slack, electrical among them), 8 stopped on split
+       buffers named as their nets; a scratch copy with them renamed read
+       28 passed and record open
+     - +20.5
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-grt-13
+     - 6f87942
+     - bpe_top
+     - Frozen outline (483.84 x 382.32 um), synthesis through the
+       global-route stage on the lane-route-5 views (first global route
+       53.5 min, rounds 25 min); final global routes, 15 slew pins
+     - -15.2
+     - n/a
+     - -27.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - top-route-7
+     - 6f87942
+     - bpe_top
+     - Detailed route of top-grt-13 (86 min, 14 threads, 26.5 GB), no
+       violations; extracted with the views of lane-fix-2, flow
+       constraints, 27 slew pins
+     - -21.7
+     - -21.7
+     - -6.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -589,6 +683,11 @@ The runs that decided something have a record of their own.
      - The top on the rebuilt lane through sign-off, slew drivers sized
        on the extraction, the top's hold repaired on its extraction, the
        SRAM pin short and the frozen outline, and run time
+   * - ``ninth_pass.rst``
+     - Both levels on the frozen outlines, slew near the limit from one
+       route to the next and its split, routes of repair rounds over kept
+       wires (tried and removed), and the lane placed without
+       routability inflation
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

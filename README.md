@@ -37,13 +37,25 @@ stage by stage by hand). Every sign-off run's figures are in
 - Flat timing of the four lanes in the top passes at SS, TT and FF in
   both modes, and every lane's port registers meet their slice within
   30 ps (`doc/budgets.rst`, section 3).
-- The flow has changed since, and the changes reach the databases only
-  in the next run from a clean checkout: the lane keeps its frozen
-  114.48 x 183.60 um outline, every SRAM gets an M5 blockage inside its
-  pin edge against the lane's short, bare ports are buffered in the tree
-  stage, the top's global-route rounds route only changed nets and
-  repair slew on the last routes, and the lane's last fix passes a clean
-  repair round on without routing.
+- Ninth pass (run record Ninth pass, flow of commits 6f87942 to
+  e5e152e): both levels were built again on their frozen outlines. The
+  lane's sign-off gave SIGNOFF FAIL with 19 checks passed, drc, lvs,
+  slack and electrical among them (setup +20.5 ps, hold +7.6 ps, no slew
+  miss): eight checks stopped because its slew-split buffers share their
+  nets' names. A scratch copy with them renamed gave SIGNOFF OPEN with 28
+  passed and only record open; that copy is no product of the flow. The
+  top was routed clean, and its extraction read setup -21.7 ps on one
+  endpoint, hold -6.5 ps and 27 slew pins; its repair round, final stage
+  and sign-off did not run. No figure of the table below comes from this
+  pass.
+- The flow has changed since (commits 13b18e3 and ec2b486), and the
+  changes reach the databases only in the next run from a clean
+  checkout: the split buffers and their nets take different names, the
+  repair rounds route every net again (the route over kept wires is
+  removed),
+  a clean routed block is passed on without a second route, nets of many
+  loads near the slew limit are split behind new buffers, and the lane
+  places without routability inflation.
 
 The RTL is frozen at commit 48b0ef7. Figures name their run in
 `runs/README.rst`.
@@ -67,20 +79,21 @@ freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Lane routing (seventh pass): one M4 short, the enclosure of a via on
-  the M5 track just inside a sort SRAM's pin edge. The flow's M5
-  blockage against it, with the frozen outline, routed a scratch lane
-  clean (Eighth pass, section 5); the signed-off lane is not yet rebuilt.
+- Lane: the signed-off lane (seventh pass) has one M4 short at a sort
+  SRAM pin. The flow's M5 blockage against it held in the ninth pass,
+  whose lane passes drc and routing, but that lane is not signed off
+  (Ninth pass, section 7).
 - Top: two slew pins (eighth pass, after its repair round sized up 36
   drivers); the IR drop, which needs the top on its frozen outline; the
   levels check, which needs a lane run that passes.
-- Outlines: the lane and top of the last builds are smaller than the
-  frozen outlines given in the integration notes. The flow now keeps the
-  frozen outlines; the next run rebuilds both levels on them.
-- `make signoff` takes about 7 to 7.5 hours by the stage times of the
-  seventh and eighth passes (Eighth pass, section 6), against the 6 hours
-  asked of a release run. A detailed route over kept wires stopped with
-  DRT-1231, so each repair round routes in full.
+- Outlines: the lane and top of the last signed-off builds are smaller
+  than the frozen outlines given in the integration notes. The ninth
+  pass built both on the frozen outlines but did not finish them.
+- `make signoff` takes about 7 hours by the stage times of the ninth
+  pass, against the 6 hours asked of a release run: the top routes in
+  full twice (86 minutes each) unless its routed database needs no
+  repair. A route of the repair rounds over kept wires was tried three
+  times and removed (Ninth pass, section 4).
 - Mutants: lane 10 survives and changes only the frame time (10,292
   cycles against 10,047); no document bounds the delay it adds. Four more
   are shown equivalent by argument, not by proof
@@ -135,8 +148,8 @@ simulation, the target checks and the flat timing. It runs in two
 phases with `make -k -j 3`: the lane's flow and sign-off beside the top's
 flow, then the top's sign-off beside the project checks. Every step runs
 even when another one fails, and the target fails if any did. By the
-stage times of the seventh and eighth passes it takes about 7 to 7.5
-hours (Eighth pass, section 6).
+stage times of the ninth pass it takes about 7 hours (Ninth pass,
+section 6).
 
 Other targets:
 
