@@ -141,7 +141,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
                  $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl $(TOP_FLOW)/grt_repair.tcl \
-                 $(TOP_FLOW)/grt_spef.tcl \
+                 $(TOP_FLOW)/grt_spef.tcl $(CURDIR)/flow/common/slew_split.tcl \
                  $(CURDIR)/flow/common/rebalance.tcl \
                  $(CURDIR)/flow/common/balance.tcl $(CURDIR)/flow/common/port_buffers.tcl
 
@@ -150,6 +150,8 @@ TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_L
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG) \
                  $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/tree.sdc $(CURDIR)/flow/common/eco.tcl \
                  $(CURDIR)/flow/common/port_buffers.tcl $(CURDIR)/flow/common/slew_split.tcl \
+                 $(CURDIR)/flow/common/extract.tcl $(CURDIR)/flow/common/eco_swap.tcl \
+                 $(CURDIR)/flow/common/vt_swap.tcl \
                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
 
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT_CONFIG) \
@@ -173,10 +175,12 @@ top-cts: top-place lane-views-route
 # (grt_pre.tcl). After it, grt_repair.tcl buffers bare ports and sets the
 # clock balance again on the global routes' parasitics, repairs slew and
 # timing in a second round, in place of the flow's own repair there, and
-# balances and repairs hold on the last routes in a third. The router's
-# overflow rounds stay at 30, and it weighs layer resistance.
+# balances, splits crowded nets and repairs hold on the last routes in a
+# third, and repairs slew once more on the routes of that in a fourth. The
+# router's overflow rounds stay at 30, and it weighs layer resistance.
 TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl \
-               POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl ENABLE_RESISTANCE_AWARE=1
+               POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl ENABLE_RESISTANCE_AWARE=1 \
+               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
 
 top-grt: top-cts
 	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
@@ -187,8 +191,12 @@ top-grt: top-cts
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef \
-	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_3 GRT_REPAIR_ROUND=3 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_spef_3 \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	                RUN_LOG_NAME_STEM=5_1_grt_repair_4 GRT_REPAIR_ROUND=4 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef_final"
 
@@ -210,13 +218,22 @@ top-route: top-grt | lane-fix
 # 66.6 ps worse, with 1,399 endpoints under the hold margin, so a repair
 # there buffers endpoints that meet. The setup margin covers the new
 # buffers' nets, which read faster without wire.
+# Before it, eco_swap.tcl tries threshold-voltage swaps alone on the
+# extraction, which keep every wire; a block that they bring to closure is
+# passed on without the round's second detailed route.
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted ECO_HOLD_FLOOR=6 \
-               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
+               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 ECO_SWAP_PASSES=8
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	             RUN_LOG_NAME_STEM=5_4_eco"
+	  bash -c "rm -f $(TOP_RESULTS)/5_4_eco.odb \
+	           && $(TOP_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	                EXTRACT_DB=$(TOP_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_swap.spef \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl \
+	                RUN_LOG_NAME_STEM=5_4_swap ECO_SWAP_SPEF=$(TOP_RESULTS)/5_4_swap.spef \
+	           && { [ -f $(TOP_RESULTS)/5_4_eco.odb ] \
+	                || $(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) run \
+	                     RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; }"
 	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
 	           && cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc"
