@@ -76,8 +76,10 @@ and was not proved by a tool.
        before their candidates start, even when every load is local. Only
        the timing of the pair beats and the summary moves. The workload
        frame takes 10,292 cycles against 10,047, within the limit of
-       16,000. No document bounds the wait, and the performance model is
-       not close enough to the RTL to show it (section 5.2).
+       16,000. No document gives a time from a group's loads to its first
+       candidate, or another figure that the mutant breaks (section 7), and
+       the performance model is not close enough to the RTL to show it
+       (section 5.2).
    * - Lane
      - 25, fetch tag 8 held busy
      - Caught by the ten remote candidates of ``+test=workload``
@@ -347,12 +349,137 @@ are compared below.
 The machine's load average was about 22 during the run, so its times are
 not comparable with those of section 4.
 
-7. Open
+7. Stated figures for a group with local loads
+==============================================
+
+The documents were read again for a figure that separates lane mutant 10
+from the committed RTL: the requirements (Function and Known risks), the
+plan (Frame processing and Fixed latencies), the specification (Query,
+Microarchitecture and Cycle budget), the interface description (Pair
+stream, Requests that meet, Lane ports and Fixed latencies) and items R7
+and R8 of the design review. None of them says when a group's candidates
+start after its loads, or how long a local box read takes inside the lane.
+The lane timings that the interface description gives are those of a
+gather read, a served read and the reuse of a tag. The mutated lane
+therefore still behaves as the documents describe it.
+
+The figures that come nearest are listed below, each with the reason that
+it does not separate the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Reason
+   * - A 2,048-body frame at half a body per cell takes at most 16,000
+       cycles
+     - Requirements, Function
+     - The workload run already fails above it. The mutant takes 10,292
+       cycles.
+   * - Total of 9,750 cycles, with a query of about 9 cycles a group
+     - Plan, Frame processing, and specification, Cycle budget
+     - Both are estimates. The committed RTL already takes 10,047 cycles,
+       and the query phase is not seen at the ports.
+   * - Performance model total of 9,874 to 10,138 cycles over seeds 1 to
+       10
+     - Specification, Cycle budget
+     - These are estimates for the model's own frames. The bench's frame
+       lies below 10,138 cycles unmutated and above it mutated, but the
+       committed RTL takes 10,322 cycles on the model's seed 1 frame
+       (section 5.2). A limit of 10,138 would fail the committed RTL on a
+       frame of the same kind, and would be chosen only because it falls
+       between the two figures.
+   * - Remote fetch in 9 cycles and lookup in 6 without contention, 10 and
+       7 tags, one of each a cycle
+     - Plan, Fixed latencies, and interface description, Lane ports and
+       Fixed latencies
+     - The mutant leaves fetches and lookups as they are. It delays the
+       first candidate of a set 2 group, not the spacing of its candidates,
+       so the ten remote candidates of section 5.1 span 10 cycles on both.
+   * - One box read a cycle, about 8.7 reads a group
+     - Specification, Cycle budget
+     - A rate that the lane cannot exceed. It bounds the query time from
+       below, and the mutant is slower.
+   * - The next groups' loads and lookups start while the current group's
+       candidates finish
+     - Plan, Fixed latencies, and specification, Microarchitecture, Lane
+     - Holds under the mutant. The loads of set 2 still go ahead of the
+       candidates of the other sets, and only the set's own candidates wait
+       for the data.
+   * - Three query register sets give about 9 cycles a group
+     - Design review, item R8
+     - An estimate, confirmed only by the performance model.
+   * - Pair order is free, and the summary beat follows every pair
+     - Interface description, Pair stream
+     - The mutant keeps both.
+
+A bound on the wait would need a stated time from a group's loads to its
+first candidate, which no document gives. No requirement was assumed in
+its place, no test was added, and mutant 10 stays a survivor.
+
+8. Results on commit de7bf9a
+============================
+
+The runs were ``signoff run signoff/bpe_lane.toml --only mutants -j 2
+--out build/h-mut10/mutants`` and ``--only bench,coverage -j 2 --out
+build/h-mut10/bench`` on commit de7bf9a, whose bench and RTL are those of
+commit 1f8aa23. The committed bench was also built as the check builds it,
+once on ``rtl/`` and once on a scratch copy outside the repository (not
+committed) with ``loads_local`` of set 2 held at 0, and run through
+``+test=workload +seed=1``. The figures of section 6 and these runs are
+compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Section 6 (commit 1f8aa23)
+     - This run (commit de7bf9a)
+   * - Lane bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - Lane mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - Lane survivors
+     - 7, 8, 10
+     - 7, 8, 10
+   * - Lane lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Workload frame
+     - 10,047 cycles
+     - 10,047 cycles
+   * - Workload frame with set 2's flag held at 0
+     - 10,292 cycles
+     - 10,292 cycles, the same in the check's run of mutant 10
+   * - Ten remote candidates, committed and mutated
+     - 10 and 10 cycles
+     - 10 and 10 cycles
+   * - Mutants check
+     - 485 s
+     - 422 s
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 422 s
+           note: survivor 10 (all): rtl/lane_query.sv:923: 'group_stop[s] <= lane_end' stuck at 0, in the logic of u_query.loads_local
+   PASS  coverage     3 of 3 items passed, 125 s
+   PASS  bench        15 of 15 items passed, 125 s
+   figures: bench_frame_cycles=10047
+
+The check's proof again reached its limit of 8 frames on mutant 10 without
+a difference. The machine's load average was about 15 during the runs.
+The top's bench, coverage and mutants were not run for this record, since
+nothing at the top changed.
+
+9. Open
 =======
 
 The four equivalences rest on the reasons above and were not proved. Lane
-mutant 10 stays a survivor, since only the frame time shows it and neither
-a document nor the performance model bounds that time closely enough, nor
-the time of a group on one query set against another (section 5.2). The
-lane meets its bar of 26 with one mutant to spare. The top's mutant check
-was not run on commit 1f8aa23.
+mutant 10 stays a survivor, since only the frame time shows it and no
+document gives a time from a group's loads to its first candidate or
+another figure that separates it (section 7). The lane meets its bar of 26
+with one mutant to spare. The top's mutant check was not run on commit
+1f8aa23 or for this record.
