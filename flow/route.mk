@@ -222,7 +222,8 @@ top-route: top-grt | lane-fix
 # extraction, which keep every wire; a block that they bring to closure is
 # passed on without the round's second detailed route.
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_PARASITICS=extracted ECO_HOLD_FLOOR=6 \
-               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 ECO_SWAP_PASSES=8
+               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 \
+               ECO_SWAP_PASSES=8 ECO_SWAP_HOLD_MARGIN=1 ECO_PARTITION_CELL=bpe_lane
 
 top-eco: top-route lane-views-final
 	$(STAGE) $(TOP_RESULTS)/5_4_eco.odb "$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) -- \

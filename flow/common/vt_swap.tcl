@@ -19,7 +19,8 @@
 #                                stage's hold slack stays above GUARD ps
 #   vt_swap_hold FLOOR GUARD     on each path under FLOOR ps of hold slack,
 #                                the stage of most setup slack, above GUARD
-#                                ps, one step slower
+#                                ps, one step slower (further arguments
+#                                select the paths, as -through PINS)
 #
 # Each pass chooses its swaps from one timing state and then makes them,
 # since a path read after a cell of it is replaced is no longer valid (a
@@ -133,10 +134,10 @@ proc vt_swap_slew {} {
 # starts at its launching register's output, whose stage counts no delay,
 # so that a setup pass prefers the logic after it. Pins on a clock network
 # are left out.
-proc vt_swap_paths {path_delay slack} {
+proc vt_swap_paths {path_delay slack {path_args {}}} {
     set result {}
     foreach path [find_timing_paths -path_delay $path_delay -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $slack] {
+                      -endpoint_path_count 1 -slack_max $slack {*}$path_args] {
         set stages {}
         set previous ""
         foreach point [get_property $path points] {
@@ -179,10 +180,10 @@ proc vt_swap_setup {target guard} {
     return [vt_swap_apply $swaps]
 }
 
-proc vt_swap_hold {floor guard} {
+proc vt_swap_hold {floor guard {path_args {}}} {
     set unit [vt_swap_unit]
     set swaps [dict create]
-    foreach stages [vt_swap_paths min [expr {$floor * $unit}]] {
+    foreach stages [vt_swap_paths min [expr {$floor * $unit}] $path_args] {
         set best ""
         set best_slack [expr {$guard * $unit}]
         foreach stage $stages {
