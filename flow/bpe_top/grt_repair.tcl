@@ -27,22 +27,11 @@
 # hold by 170 ps at the fast corner. The third round balances again on
 # the last routes, repairs hold on them, and routes only the nets that it
 # changed.
-#
-# The ninth pass's top left 15 slew misses on its last global routes,
-# on nets that the third round had changed and so read without wire, and
-# 27 once detailed-routed: scan-enable nets of 42 loads behind BUFx5
-# placement buffers, and 50 um nets of one load. The third round therefore
-# also splits the loads of every net that misses slew or comes within
-# SLEW_SPLIT_FRACTION of it with more than SLEW_SPLIT_LOADS loads
-# (slew_split.tcl), and a fourth reads the routes once more and repairs
-# slew alone, so that the detailed route starts without a slew miss on its
-# global routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(COMMON_FLOW_DIR)/rebalance.tcl
 source $::env(COMMON_FLOW_DIR)/port_buffers.tcl
-source $::env(COMMON_FLOW_DIR)/slew_split.tcl
 
 set block [ord::get_db_block]
 set round $::env(GRT_REPAIR_ROUND)
@@ -86,7 +75,7 @@ grt_repair_report before
 if {$round == 1} {
     puts "grt_repair: [buffer_bare_ports $block BUFx4_ASAP7_75t_R] ports buffered"
 }
-if {$round == 1 || $round == 3} {
+if {$round != 2} {
     lassign [balance_adjust $block $::env(SLOW_LIB_FILES) 75 30.0 clkbuf_balance $round 1 1e9] added removed moved
     puts "grt_repair: balance round $round, $added buffers added, $removed removed"
     puts "grt_repair: [balance_drop_unloaded $block] buffers without a load removed"
@@ -114,19 +103,10 @@ if {$round == 2} {
 if {$round == 3} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     grt_repair_report design
-    split_slew_nets
-    grt_repair_report split
     if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
         puts "grt_repair: hold repair stopped: $message"
     }
     grt_repair_report hold
-}
-
-if {$round == 4} {
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
-    grt_repair_report design
-    split_slew_nets
-    grt_repair_report split
 }
 
 set_placement_padding -global \
