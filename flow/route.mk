@@ -141,7 +141,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
                  $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl $(TOP_FLOW)/grt_repair.tcl \
-                 $(TOP_FLOW)/grt_spef.tcl \
+                 $(TOP_FLOW)/grt_spef.tcl $(CURDIR)/flow/common/slew_split.tcl \
                  $(CURDIR)/flow/common/rebalance.tcl \
                  $(CURDIR)/flow/common/balance.tcl $(CURDIR)/flow/common/port_buffers.tcl
 
@@ -178,7 +178,8 @@ top-cts: top-place lane-views-route
 # balances and repairs hold on the last routes in a third. The router's
 # overflow rounds stay at 30, and it weighs layer resistance.
 TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pre.tcl \
-               POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl ENABLE_RESISTANCE_AWARE=1
+               POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl ENABLE_RESISTANCE_AWARE=1 \
+               SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
 
 top-grt: top-cts
 	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
@@ -189,7 +190,7 @@ top-grt: top-cts
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_2 GRT_REPAIR_ROUND=2 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef \
-	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
+	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_3 GRT_REPAIR_ROUND=3 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef_final"

@@ -27,11 +27,19 @@
 # hold by 170 ps at the fast corner. The third round balances again on
 # the last routes, repairs hold on them, and routes only the nets that it
 # changed.
+#
+# The ninth pass's routed top missed slew on nets of one load that its
+# detailed routes took around the lanes (188 um of wire in a 48.6 um box
+# behind an AO221x2), and on two scan-enable nets of 40 and 42 loads. The
+# same nets missed on the last global routes, so the third round also
+# buffers each net of few loads that misses at its driver, and splits the
+# loads of crowded ones (slew_split.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(COMMON_FLOW_DIR)/rebalance.tcl
 source $::env(COMMON_FLOW_DIR)/port_buffers.tcl
+source $::env(COMMON_FLOW_DIR)/slew_split.tcl
 
 set block [ord::get_db_block]
 set round $::env(GRT_REPAIR_ROUND)
@@ -103,6 +111,8 @@ if {$round == 2} {
 if {$round == 3} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     grt_repair_report design
+    split_slew_nets
+    grt_repair_report split
     if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
         puts "grt_repair: hold repair stopped: $message"
     }

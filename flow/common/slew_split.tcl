@@ -73,7 +73,8 @@ proc split_slew_nets {} {
     set limit $::env(SLEW_SPLIT_LOADS)
     set inserted 0
     set split 0
-    foreach name [lsort -unique [concat [slew_split_violating_nets] [slew_split_crowded_nets]]] {
+    set violating [slew_split_violating_nets]
+    foreach name [lsort -unique [concat $violating [slew_split_crowded_nets]]] {
         set net [get_nets $name]
         set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $drivers] != 1} {
@@ -97,8 +98,25 @@ proc split_slew_nets {} {
             lappend loads [list [get_full_name $pin] $x $y]
         }
         set count [llength $loads]
+
+        # A net of few loads that misses slew is a long wire behind a weak
+        # driver, as the 50 um nets of one load behind AO221x2 cells that
+        # the routed top of the ninth pass left, where no stronger cell of
+        # the family exists. A buffer beside the driver takes the wire.
         if {$count <= $limit} {
-            puts "slew_split: $name has $count loads, left alone"
+            if {[lsearch -exact $violating $name] < 0} {
+                puts "slew_split: $name has $count loads, left alone"
+                continue
+            }
+            set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getBBox]
+            set dx [$block dbuToMicrons [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]]
+            set dy [$block dbuToMicrons [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+            insert_buffer -buffer_cell BUFx8_$suffix -net $net \
+                -load_pins [lmap load $loads {get_pins [lindex $load 0]}] \
+                -location [list $dx $dy] -buffer_name slew_split_buf -net_name slew_split_net
+            incr inserted
+            incr split
+            puts "slew_split: $name ($count loads behind $driver_cell) buffered at its driver"
             continue
         }
         set xs [lmap load $loads {lindex $load 1}]
