@@ -22,13 +22,65 @@ specification (Orthoclase-BPE specification) and the interface description
 (Orthoclase-BPE interface). These notes give what the cluster needs to place
 the block, feed it, clock it, reset it, meet its port budgets and test it.
 
-The design is not signed off. Section 10 lists what is open. The lane is
-being rebuilt, and the top will be rebuilt on the new lane, so the figures
-below will change at the release. Every measured figure names the run that
-made it, and most stand in tables so that they can be replaced in place.
-The runs are listed below. The first three are rows of the run table
-(Implementation runs), and the last two are the project's own checks on
-their databases.
+The design is not signed off. Section 10 lists what is open. Every
+measured figure names the run that made it, and most stand in tables so
+that they can be replaced in place. The figures come from the tenth pass
+where it has been measured, and the runs of that pass are listed below as
+rows of the run table (Implementation runs). Both levels of the tenth pass
+are built on the frozen outlines of section 2.1. The lane's stages from
+synthesis through detailed route are those of the ninth pass's build of
+commit d771d93, so the lane is not the product of one commit of the flow.
+The top's stages through detailed route are those of the ninth pass too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - What it is
+   * - lane-route-5
+     - d771d93
+     - ``bpe_lane``
+     - Lane from synthesis through detailed route, built for the ninth
+       pass (Ninth pass, section 1)
+   * - lane-eco-5
+     - de7bf9a
+     - ``bpe_lane``
+     - Repair round of lane-route-5 (Tenth pass, section 3)
+   * - lane-fix-4
+     - de7bf9a
+     - ``bpe_lane``
+     - Last fix of lane-eco-5 (Tenth pass, section 3)
+   * - lane-final-3
+     - de7bf9a
+     - ``bpe_lane``
+     - Final stage of lane-fix-4, its final views and its full sign-off
+       run (Tenth pass, section 4)
+   * - top-route-7
+     - 6f87942
+     - ``bpe_top``
+     - Top from synthesis through detailed route on the route views of
+       lane-route-5, built for the ninth pass (Ninth pass, section 5)
+   * - top-eco-3
+     - 99b1cf8
+     - ``bpe_top``
+     - Repair round of top-route-7, threshold-voltage swaps and then the
+       full round, on the final views of lane-final-3 (Tenth pass,
+       section 5)
+   * - top-final-4
+     - 99b1cf8
+     - ``bpe_top``
+     - Final stage of top-eco-3 and its full sign-off run (Tenth pass,
+       section 5)
+
+No database of the tenth pass was built with the flow of commit 25263cf,
+which changes the top's global-route stage and the split of nets that
+miss slew.
+
+Some figures have not been measured again on the tenth pass. They keep the
+older runs below and are marked as figures of the older build wherever
+they stand.
 
 .. list-table::
    :header-rows: 1
@@ -40,19 +92,19 @@ their databases.
    * - lane-eco-2
      - d8e9730
      - ``bpe_lane``
-     - Lane rebuilt with the M5 straps at 3.6 um and the SRAM clock branch,
-       after its repair round, with its final stage, its final views and
-       its full sign-off run (Sixth pass, sections 4 and 5)
+     - Lane of the sixth pass after its repair round, with its final
+       stage, final views and full sign-off run (Sixth pass, sections 4
+       and 5)
    * - lane-eco-1
      - 9462b08
      - ``bpe_lane``
-     - The previous lane, around which the top of commit 5c89015 was built
-       and signed off (Fourth pass, section 2)
+     - The lane around which the top of commit 5c89015 was built (Fourth
+       pass, section 2)
    * - top-eco-1
      - 5c89015
      - ``bpe_top``
-     - Top after its repair round, with its final stage and its full
-       sign-off run (Sixth pass, sections 3 and 5)
+     - Top of the sixth pass after its repair round, with its final stage
+       and full sign-off run (Sixth pass, sections 3 and 5)
    * - flat timing
      - 5c89015 with 9462b08
      - both
@@ -64,9 +116,8 @@ their databases.
      - ``make targets`` and ``make scan-sim-final`` on the final databases
        of top-eco-1 and lane-eco-2 (Sixth pass, section 5)
 
-The top of commit 5c89015 has not been built on the lane of commit
-d8e9730. Figures of the top therefore describe it with the lane of commit
-9462b08, except where a table says otherwise.
+The top of commit 5c89015 was never built on the lane of commit d8e9730,
+so figures of top-eco-1 describe it with the lane of commit 9462b08.
 
 2. Outlines and pins
 ====================
@@ -116,13 +167,14 @@ slots between groups (8 at the top, 4 in the lane). Consecutive pins
 alternate between M3 and M5, each on the nearest track of its layer. An M3
 pin is 0.018 x 0.2 um and an M5 pin 0.024 x 0.2 um. The top's 500 ports are
 0.889 um apart and the lane's 754 ports 0.139 um apart, as the floorplan
-logs of top-eco-1 and lane-eco-2 report.
+logs of top-route-7 and lane-route-5 report.
 
-The tables of this section are generated by ``make pin-map``
-(``flow/common/pin_map.tcl``) from the final databases of top-eco-1
-(commit 5c89015) and lane-eco-2 (commit d8e9730). The script finds the
+The tables of this section are generated by ``flow/common/pin_map.tcl``
+(``make pin-map``) from the final databases of lane-final-3 and, for the
+top, of top-eco-1 (commit 5c89015), an older build. The script finds the
 groups from the gaps between pins, so a group is named by its ports and not
 taken from the pin script. Coordinates are the pin centers along the edge.
+The lane's table is the same as that of lane-eco-2.
 
 The top's ports are grouped as below. The body stream sits under the box
 store and the ingest logic, the pair stream under the pair merge, and the
@@ -173,8 +225,8 @@ row. It is three horizontal bands, each a ninth of the lane's height,
 centered in the three thirds of the lane, with edges midway between M6
 tracks (``flow/common/bands.tcl``). The lane's M6 tracks have a pitch of
 0.064 um, so the bands hold 955 of the lane's 2,869 M6 tracks. The bands are
-given below. The top's coordinates are those that the top's floorplan log
-of top-eco-1 reports.
+given below. The lane's and the top's coordinates are those that the
+floorplan logs of lane-route-5 and top-route-7 report.
 
 ====== ================== ================== =========== =========
 Band   Lane y (um)        Top y (um)         Height (um) M6 tracks
@@ -195,8 +247,13 @@ band, since M5 below belongs to the lanes and the strip, and M7 above holds
 the top's signals and straps. M8 and M9 carry the top's supply mesh, so the
 bands are the only routing that the top leaves to the cluster.
 
-The bands are clear in the final databases. ``make targets`` found no M6
-shape of either level in the bands (lane of lane-eco-2, top of top-eco-1).
+The bands are clear in the lane's final database of lane-final-3. Each
+band is covered by an M6 blockage across the die and holds no M6 wire, no
+via to or from M6, no supply shape and no cell shape on M6, as read from
+the database in an OpenROAD session for these notes. The same reading
+outside the bands finds signal wires and straps on M6. ``make targets`` has
+not run on the tenth pass. On the older build it found no M6 shape of
+either level in the bands (lane of lane-eco-2, top of top-eco-1).
 
 4. Supply
 =========
@@ -506,9 +563,13 @@ top regroups its own chains by clock leaf after the tree
 boundary or ends on a synchronizer's first stage, and each holds at most
 400 flops.
 
-The chains by port are given below, with the lengths of the scan flush of
-the final databases (``make scan-sim-final``, lane-eco-2 with top-eco-1),
-which returned every chain's stream over 600 shift cycles.
+The chains by port are given below. The flops a chain are those that the
+stitch after global placement reported in lane-route-5 and the regrouping
+after the tree reported in top-route-7. The chains that do not invert are
+those of the scan flush of an older build (``make scan-sim-final``,
+lane-eco-2 with top-eco-1), which returned every chain's stream over 600
+shift cycles. The lane has been placed and stitched again since, and the
+flush has not run on the tenth pass.
 
 .. list-table::
    :header-rows: 1
@@ -523,24 +584,23 @@ which returned every chain's stream over 600 shift cycles.
      - ``u_lane<l>``, lane chains 0 to 19
      - ``clk_core``
      - 80
-     - 350 to 352
-     - Lane chains 3, 10, 16 and 19
+     - 349 to 351
+     - Lane chains 3, 10, 16 and 19 (older build)
    * - ``[107:80]``
      - ``bpe_top``
      - ``clk_core``
      - 28
      - 347 to 350
-     - 81, 84, 87, 90, 91, 93, 97, 100, 103, 106
+     - 81, 84, 87, 90, 91, 93, 97, 100, 103, 106 (older build)
    * - ``[108]``
      - ``bpe_top``
      - ``clk_reg``
      - 1
      - 84
-     - 108
+     - 108 (older build)
 
-The block holds 37,884 scan flops, 7,018 in each lane and 9,812 in the top
-(same run). ``make targets`` reports the longest chain as 352 flops in the
-lane and 350 in the top. In ``shift`` mode ``scan_en`` and ``test_mode`` are
+The block holds 37,800 scan flops, 6,997 in each lane and 9,812 in the
+top, as the same logs count them on the chains. In ``shift`` mode ``scan_en`` and ``test_mode`` are
 high and both clocks run at 10 ns, so the tester must drive ``clk_reg`` as
 well as ``clk_core``. The scan order is held in the final netlists only, and
 no scan-order file is written.
