@@ -631,6 +631,47 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - n/a
 
+   * - lane-eco-5
+     - de7bf9a
+     - bpe_lane
+     - Repair round of lane-route-5 with split buffers named apart: 12
+       buffers split 4 nets, hold repaired on the global routes, full
+       detailed route (47 min, 14 threads); extracted, flow constraints,
+       no slew miss
+     - +13.3
+     - n/a
+     - -2.4
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-fix-4
+     - de7bf9a
+     - bpe_lane
+     - Last fix of lane-eco-5: hold repaired on the extraction, full
+       detailed route (45 min, 14 threads), no violations; extracted,
+       flow constraints, no slew miss
+     - +16.7
+     - n/a
+     - +6.7
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-final-3
+     - de7bf9a
+     - bpe_lane
+     - Final stage and views of lane-fix-4, full sign-off (93 min, 2
+       cores): 28 passed, record failed on its own pending row only, and
+       the run recorded the lane's figures
+     - +16.7
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 21,019
+     - 52.0%
+
 2. Records
 ==========
 
@@ -688,6 +729,10 @@ The runs that decided something have a record of their own.
        route to the next and its split, routes of repair rounds over kept
        wires (tried and removed), and the lane placed without
        routability inflation
+   * - ``tenth_pass.rst``
+     - Repair rounds of both levels of the ninth pass to sign-off,
+       threshold-voltage swaps on a routed block, and slew on long nets
+       of few loads at the top
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full
