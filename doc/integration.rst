@@ -24,13 +24,15 @@ the block, feed it, clock it, reset it, meet its port budgets and test it.
 
 The design is not signed off. Section 10 lists what is open. Every
 measured figure names the run that made it, and most stand in tables so
-that they can be replaced in place. The figures come from the tenth pass
-where it has been measured, and the runs of that pass are listed below as
-rows of the run table (Implementation runs). Both levels of the tenth pass
-are built on the frozen outlines of section 2.1. The lane's stages from
-synthesis through detailed route are those of the ninth pass's build of
-commit d771d93, so the lane is not the product of one commit of the flow.
-The top's stages through detailed route are those of the ninth pass too.
+that they can be replaced in place. Figures come from the tenth pass
+wherever they have been measured on it, and the runs of that pass are
+listed below as rows of the run table (Implementation runs). Both levels
+of the tenth pass are built on the frozen outlines of section 2.1. The
+lane's stages from synthesis through detailed route are those of the ninth
+pass's build of commit d771d93, so the lane is not the product of one
+commit of the flow. The top's stages through detailed route are those of
+the ninth pass too, and their stage stamps equal those that the flow of
+commit 99b1cf8 computes.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +62,9 @@ The top's stages through detailed route are those of the ninth pass too.
    * - top-route-7
      - 6f87942
      - ``bpe_top``
-     - Top from synthesis through detailed route on the route views of
-       lane-route-5, built for the ninth pass (Ninth pass, section 5)
+     - Detailed route of top-grt-13, which took the top from synthesis
+       through its global-route stage on the route views of lane-route-5,
+       built for the ninth pass (Ninth pass, section 5)
    * - top-eco-3
      - 99b1cf8
      - ``bpe_top``
@@ -137,9 +140,9 @@ Level        Die (um)          Core (um)         Die area (um2) Die-area goal (u
 ============ ================= ================= ============== =====================
 
 The sign-off run of lane-final-3 measured the lane's die area, and its
-goals check passed it. The top's die area was measured by the sign-off run
-of top-eco-1, an older build, which ran before the goals were added to the
-locked limits and did not judge it.
+goals check passed it. The final stage of top-final-4 reports the top's die
+area as 184,982 um2, rounded. Its sign-off run, whose goals check judges
+that area, had not reported when these notes were written.
 
 The top's core reaches the north, east and west edges of the die. Only the
 south edge keeps a margin of 1.08 um. The four lanes stand upright (R0) in
@@ -362,8 +365,8 @@ Level        Power (mW) Run
 ``bpe_top``  242.1      Sign-off of top-eco-1 (5c89015), older build
 ============ ========== ============================================
 
-At 0.63 V the top's 242.1 mW is about 384 mA a rail (estimate), which the
-cluster's bumps must carry.
+At 0.63 V the top's 242.1 mW of the older build is about 384 mA a rail
+(estimate), which the cluster's bumps must carry.
 
 5. Clocks
 =========
@@ -410,12 +413,12 @@ not reported when these notes were written.
 
 The views count from the lane's clock pin, driven by an ideal source, and
 were written by the view script with the lane's final extraction and its
-functional constraints. Each view's log gives 680 port registers, and the
-mean over all registers as well, 296.1, 230.4 and 193.3 ps. The sign-off
-drives the lane's clock port through a ``BUFx4_ASAP7_75t_R``, as the
-lane's constraints do, which puts its mean 21.5 ps later at SS. The top's
-tree and its balance on global routes (top-route-7) read the route views
-of lane-route-5, and its repair round and sign-off (top-eco-3,
+functional constraints. Their logs give 680 port registers and a mean
+over all registers of 296.1, 230.4 and 193.3 ps at SS, TT and FF. The
+sign-off drives the lane's clock port through a ``BUFx4_ASAP7_75t_R``, as
+the lane's constraints do, which puts its mean 21.5 ps later at SS. The
+top's tree and its balance on global routes (top-route-7) read the route
+views of lane-route-5, and its repair round and sign-off (top-eco-3,
 top-final-4) read the final views of lane-final-3, so the top was built
 and repaired on clock tree paths within 0.2 ps of each other.
 
@@ -630,7 +633,8 @@ flush has not run on the tenth pass.
      - 108 (older build)
 
 The block holds 37,800 scan flops, 6,997 in each lane and 9,812 in the
-top, as the same logs count them on the chains. In ``shift`` mode ``scan_en`` and ``test_mode`` are
+top, as the same logs count them on the chains. The sign-off of
+lane-final-3 counts the same 6,997 registers in the lane. In ``shift`` mode ``scan_en`` and ``test_mode`` are
 high and both clocks run at 10 ns, so the tester must drive ``clk_reg`` as
 well as ``clk_core``. The scan order is held in the final netlists only, and
 no scan-order file is written.
