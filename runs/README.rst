@@ -663,7 +663,8 @@ and lanes included, and utilization is taken over the core.
      - bpe_lane
      - Final stage and views of lane-fix-4, full sign-off (93 min, 2
        cores): 28 passed, record failed on its own pending row only, and
-       the run recorded the lane's figures
+       the run recorded the lane's figures; with the row removed, the
+       second run read SIGNOFF PASS, 29 passed (48 min, 4 cores)
      - +16.7
      - 0
      - +6.7

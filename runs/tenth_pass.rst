@@ -136,8 +136,19 @@ top's repair round:
 
 Every check but ``record`` passed. The run wrote the lane's figures to
 ``runs/signoff.csv``, and ``record`` failed only on its own pending row,
-which had waited for them; the row is removed. The lane's main figures
-are given below.
+which had waited for them. With the row removed, ``signoff run
+signoff/bpe_lane.toml -j 4`` ran again on the same databases in 48
+minutes, beside the top's final stage and sign-off:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS bpe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lane is signed off on its frozen outline. Its stages through the
+detailed route were built with the placement settings of commit d771d93
+(routability inflation on), so a build of the current flow will differ
+from it. The lane's main figures are given below.
 
 .. list-table::
    :header-rows: 1
