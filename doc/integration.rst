@@ -338,21 +338,25 @@ Level        Layer    Where                               Width Pitch    Directi
 4.3 Static IR drop
 ------------------
 
-The requirements allow 3% of the 0.63 V supply per rail. The drops of the
-two levels add, so the limit is split as 2.0% for the top and 1.0% for the
-lane, and each level's share stands in its locked limits. The drops
-measured by the sign-off's ir check are given below. They rest on the
-requirements' counted SRAM powers (1.5 mW per 256x32, 3 mW per 256x128,
-4 mW per 2048x39) and the activity of the workload run, so they are
-estimates.
+The requirements allow 3% per rail. The drops of the two levels add, so the
+limit is split as 2.0% for the top and 1.0% for the lane, and each level's
+share stands in its locked limits. The sign-off's ir check runs the
+analysis at 0.7 V, the supply of the typical corner, and gives each drop as
+a percentage of it. The drops that it measured are given below. They rest
+on the requirements' counted SRAM powers (1.5 mW per 256x32, 3 mW per
+256x128, 4 mW per 2048x39) and the activity of the workload run, so they
+are estimates.
 
-============= ============== ====== ====== =========================================================
-Level         Share (mV)     VDD    VSS    Run
-============= ============== ====== ====== =========================================================
-``bpe_lane``  1.0% (6.3)     0.56%  0.49%  Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``   2.0% (12.6)    1.46%  1.67%  Sign-off of top-eco-1 (5c89015), older build
-Sum           3.0% (18.9)    2.158% 2.467% ``make targets``, lane-eco-2 with top-eco-1, older build
-============= ============== ====== ====== =========================================================
+============ ===== =============== =============== =========================================================
+Level        Share VDD             VSS             Run
+============ ===== =============== =============== =========================================================
+``bpe_lane`` 1.0%  0.56% (3.89 mV) 0.49% (3.43 mV) Sign-off of lane-final-3 (de7bf9a)
+``bpe_top``  2.0%  1.46%           1.67%           Sign-off of top-eco-1 (5c89015), older build
+Sum          3.0%  2.158%          2.467%          ``make targets``, lane-eco-2 with top-eco-1, older build
+============ ===== =============== =============== =========================================================
+
+Taken against the 0.63 V of the slow corner, the lane's drops of
+lane-final-3 are 0.62% and 0.54%.
 
 The power behind these drops is given below, from the same sign-off runs
 on the workload activity (``test=workload``, seed 1), and is an estimate
