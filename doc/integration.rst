@@ -683,13 +683,14 @@ stream lengthen the frame.
 10. Open items
 ==============
 
-The design is not signed off. The last full sign-off runs read SIGNOFF
-FAIL at both levels, with 27 checks passed in the lane of the seventh
-pass and 25 at the top of the eighth pass, which was built on that lane
-(run records Seventh pass and Eighth pass). Setup and hold are met at
+The design is not signed off as a whole. On the tenth pass the lane reads
+SIGNOFF PASS with 29 checks passed (lane-final-3), and the top reads
+SIGNOFF OPEN with 28 passed and one check open (top-final-4), both on
+their frozen outlines (run record Tenth pass). Setup and hold are met at
 every corner and mode at both levels, and the flat timing of the
-assembled top passes. The misses are listed below, each of which stands
-with its figure in the pending list of the sign-off configuration.
+assembled top passes on the final databases of that pass (Tenth pass,
+section 8). The open miss is given below with its figure, as it stands
+in the pending list of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -697,38 +698,28 @@ with its figure in the pending list of the sign-off configuration.
    * - Item
      - Figure
      - Run
-   * - Lane routing
-     - One M4 short at a pin of sort SRAM
-       ``u_sort.g_buffer[1].u_buffer_b``, from a via just inside the
-       SRAM's pin edge. The flow now blocks M5 there, and the lane of the
-       ninth pass passes drc and routing, but it is not signed off: its
-       slew-split buffers shared their nets' names, which stopped eight
-       checks (fixed in the flow, not yet rebuilt).
-     - Seventh and ninth passes
    * - Top slew
-     - 2 pins at SS over 0.32 ns, by 3.0 and 1.4 ps
-     - Eighth pass
-   * - Top IR drop
-     - Not judged: these builds took a derived outline (lane 114.048 x
-       181.44 um, top 482.112 x 380.16 um), and the bump points, placed on
-       the frozen outlines of section 1, lie off it. The flow now keeps the
-       frozen outlines.
-     - Eighth pass
-   * - Levels and record
-     - The top's levels check needs a lane run that passes. Both levels'
-       figures are recorded by the release run.
-     - Both
+     - 5 pins at SS over 0.32 ns, worst 0.3614 ns at
+       ``u_xbar.u_slice1.lookup_resp_data[97]$_DFF_P_/D``, on nets of one
+       load that the detailed route takes around the lanes. The flow now
+       buffers such nets beside their drivers; no build has run it.
+     - top-final-4
 
 The following are not yet available to the cluster.
 
-* Both levels are rebuilt on their frozen outlines by the next run from
-  a clean checkout, so every figure above will be replaced at the
-  release. The ninth pass built both on the frozen outlines, but neither
-  level of it was finished (run record Ninth pass). Sections 2 to 9 still give the figures of the runs listed at
-  the start of these notes.
+* Neither level was built by one commit of the flow from a clean
+  checkout, and the release run will replace the figures above. The
+  lane's stages through its detailed route come from the ninth pass's
+  build with routability-driven placement, which the flow has since
+  turned off.
+* Some figures of sections 4 to 9 still name older runs: the top's IR
+  drop, power, port skew and port-budget text, the flat timing, the
+  target figures and the scan flush. The flat timing, ``make targets``
+  and ``make scan-sim-final`` have since passed on the tenth pass's final
+  databases (Tenth pass, section 8), and the top's sign-off reads IR
+  drops of 1.47% (VDD) and 1.39% (VSS); those sections were not yet
+  brought up to them.
 * The hand-off views of the top, its LEF abstract with the bands open and
   its Liberty model for the cluster's timing, have not been produced from a
   final database.
 * No scan-order file is written (section 8).
-* The arrival of ``clk_core`` at each lane's clock pin inside the top is
-  not recorded (section 5.2).

@@ -672,6 +672,35 @@ and lanes included, and utilization is taken over the core.
      - 0
      - 21,019
      - 52.0%
+   * - top-eco-3
+     - 99b1cf8
+     - bpe_top
+     - Repair round of top-route-7 on the lane-final-3 views: 46
+       threshold-voltage swaps met setup (+5.1 ps) and hold (+1.4 ps) but
+       left 18 slew pins, so the full round ran from the routed database
+       (157 hold buffers, 2 buffers split a scan-enable net, full detailed
+       route, 109 min, 14 threads, 28.0 GB); extracted, flow constraints,
+       5 slew pins
+     - +3.7
+     - n/a
+     - +6.3
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-final-4
+     - 99b1cf8
+     - bpe_top
+     - Final stage of top-eco-3 (16 min) and full sign-off (75 min, 11
+       cores): SIGNOFF OPEN, 28 passed, electrical open on 5 slew pins;
+       drc, lvs, routing, IR and levels pass; figures recorded
+     - +3.7
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 184,982
+     - 59.3%
 
 2. Records
 ==========

@@ -235,3 +235,119 @@ third global-route round now runs ``split_slew_nets``. On the routed top
 of the ninth pass it inserted 9 buffers on 7 nets, and the estimate read
 no slew miss; the nets were not routed. No database of this pass was
 built with it.
+
+7. Run time
+===========
+
+The stages of this pass took the times below. The lane's sign-off ran on
+2 cores beside the top's repair round, and the top's on 11.
+
+.. code-block:: text
+
+   level    stage                              start   end     minutes
+   bpe_lane repair round (eco, full route)     17:16   18:03   47
+   bpe_lane last fix (full route)              18:03   18:48   45
+   bpe_lane final stage and views              18:48   18:57    9
+   bpe_lane sign-off, -j 2, --record           18:58   20:30   93
+   bpe_lane sign-off again, -j 4               20:32   21:20   48
+   bpe_top  extraction for the swaps           18:58   18:59    1.5
+   bpe_top  threshold-voltage swaps            18:59   19:04    4.7
+   bpe_top  repair round (eco, full route)     19:04   20:53  109
+   bpe_top  final stage                        20:53   21:09   16
+   bpe_top  sign-off, -j 11, --record          21:10   22:25   75
+
+A release run follows the lane to its detailed route and route views,
+then the top's tree, global route, detailed route, repair round, final
+stage and sign-off; the lane's repair rounds and sign-off and the
+project's checks run beside the top. With the stage times of the ninth
+pass up to the top's detailed route (lane placement without inflation,
+10 minutes), that path comes to about 6.1 hours when the top's swaps
+close its repair round (about 20 minutes) and about 7.9 hours when
+the round routes again, against the 6 asked. The swaps can close it only
+once the top's detailed route leaves no slew miss.
+
+8. Project checks
+=================
+
+The project's checks ran on the final databases of this pass beside the
+top's sign-off, as ``make signoff`` runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - every session passed; worst setup +3.7 ps (the top's own clock
+       gate enable path, SS, func), worst hold +6.3 ps (top, FF); in the
+       lanes, worst setup +16.9 ps and worst hold +6.8 ps; every lane's
+       port registers within 30 ps of its slice at SS
+   * - ``make scan-sim-final``
+     - PASS: lane 20 chains, top 109 chains (37,800 flops with the four
+       lanes), longest 351, 600 cycles shifted, no failure
+   * - ``make fourstate``
+     - PASS
+   * - ``make targets``
+     - run again once the top's sign-off had written its report (the first
+       run, beside it, could not read the top's IR drop and failed):
+       utilization 52.02%, widest channel 8.64 um, SLVT 9.48%, IR drop
+       over both levels VDD 2.024% and VSS 1.882%, longest chain lane 351
+       and top 350, no M6 in the bands, four-state clean; PASS, 7 of 7
+
+9. Top sign-off
+===============
+
+``signoff run signoff/bpe_top.toml -j 11 --record`` ran on the top's
+final database with the lane of section 4 for 75 minutes, beside the
+lane's second sign-off run and the project's checks. The pending rows of
+the top's IR drop, levels and record were removed before it, since the
+top now stands on its frozen outline and the lane passes:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 638 s
+         fail slew/func/SS: 5 pins over; worst u_xbar.u_slice1.lookup_resp_data[97]$_DFF_P_/D 0.3614 ns (at most 0.32), ...
+   PASS  drc          3 of 3 items passed, 4517 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bpe_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but electrical passed, and electrical is open on its pending
+row. The top's main figures are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +3.7 / +137.1 / +181.4 ps
+   * - Hold slack, func, SS / TT / FF
+     - +10.2 / +8.6 / +6.3 ps
+   * - Slew
+     - 5 pins over 320 ps at SS in both modes (worst 361.4 ps), on the
+       nets of section 6
+   * - Static IR drop, VDD / VSS
+     - 1.47% / 1.39% (at most 2% for the top)
+   * - DRC, routing, LVS, levels
+     - pass
+   * - Power, workload at TT (estimate, abstract SRAMs)
+     - 243.2 mW
+
+The five pins are the last miss of the design on this build. Their fix
+(section 6) changes the repair round and the global routes, so it needs
+the top routed again; a repair of these nets on the routed database that
+routes only the nets that it changes was not tried in this pass.
+
+10. Open
+========
+
+- The top is not signed off: five slew pins at SS (section 9).
+- Neither level was built by one commit of the flow from a clean
+  checkout. The lane's placement came from the ninth pass's settings.
+- A release run is estimated at 6.1 hours when the top's swaps close its
+  repair round and 7.9 hours when it routes again (section 7), against
+  the 6 asked; the swaps close it only once the top's detailed route has
+  no slew miss.
+- The fix of commit 25263cf has not been built.
+- The hand-off views were not rebuilt from these databases.

@@ -16,46 +16,40 @@ planned size.
 
 ## Status
 
-Not signed off. The last full builds are the lane of the seventh pass
-(run record Seventh pass, flow of commit 2e7178b) and the top of the
-eighth pass built on it (run record Eighth pass: the seventh pass's flow
-through global routing, then the repair round of commit ec5f6ee, run
-stage by stage by hand). Every sign-off run's figures are in
-`runs/signoff.csv` or its run record, and each names its commit below.
+Not signed off as a whole, and release 1.0 has not been cut. The last
+builds are those of the tenth pass (run record Tenth pass): both levels
+on their frozen outlines, taken from the detailed routes of the ninth
+pass through the repair rounds of the current flow. Every sign-off
+figure below is in `runs/signoff.csv` or the run record, with its run.
 
-- Lane (seventh pass): its full sign-off run gave SIGNOFF FAIL with 27
-  checks passed. Setup +12.4 ps and hold +6.9 ps are met at every corner
-  and mode. Routing fails on one M4 short at a sort SRAM pin, and record
-  on the figures not yet recorded.
-- Top (eighth pass): its full sign-off run gave SIGNOFF FAIL with 25
-  checks passed, among them drc, lvs, routing, rtl, gatesim, equiv and
-  clocks. Setup +6.0 ps and hold +7.9 ps are met at every corner in both
-  modes. Two slew pins are over the limit by 3.0 and 1.4 ps. The IR check
-  stopped, since this top took the lane's derived outline (482.112 x
-  380.16 um) and the bump points, placed on the frozen outline, lie off
-  it. levels fails on the lane's run and record on the changed figures.
+- Lane: SIGNOFF PASS, 29 checks passed (run lane-final-3). Its repair
+  round and last fix ran with the flow of commit de7bf9a; its stages
+  through the detailed route are the ninth pass's build of commit
+  d771d93, placed with the routability inflation that the flow has since
+  turned off. Setup +16.7 ps and hold +6.7 ps are met at every corner
+  and mode, no pin misses slew, and the static IR drop is 0.56% (VDD)
+  and 0.49% (VSS).
+- Top: SIGNOFF OPEN, 28 checks passed, with only electrical open on
+  its pending row (run top-final-4). Its stages through the detailed
+  route are the ninth pass's, whose stage stamps equal those of the flow
+  of commit 99b1cf8; its repair round, final stage and sign-off ran with
+  that flow on the lane of lane-final-3. Setup +3.7 ps and hold +6.3 ps
+  are met at every corner and mode; drc, lvs, routing, the IR drop
+  (1.47% VDD, 1.39% VSS) and levels against the signed-off lane pass.
+  Five pins miss the 320 ps slew limit at SS, by up to 41.4 ps.
 - Flat timing of the four lanes in the top passes at SS, TT and FF in
-  both modes, and every lane's port registers meet their slice within
-  30 ps (`doc/budgets.rst`, section 3).
-- Ninth pass (run record Ninth pass, flow of commits 6f87942 to
-  e5e152e): both levels were built again on their frozen outlines. The
-  lane's sign-off gave SIGNOFF FAIL with 19 checks passed, drc, lvs,
-  slack and electrical among them (setup +20.5 ps, hold +7.6 ps, no slew
-  miss): eight checks stopped because its slew-split buffers share their
-  nets' names. A scratch copy with them renamed gave SIGNOFF OPEN with 28
-  passed and only record open; that copy is no product of the flow. The
-  top was routed clean, and its extraction read setup -21.7 ps on one
-  endpoint, hold -6.5 ps and 27 slew pins; its repair round, final stage
-  and sign-off did not run. No figure of the table below comes from this
-  pass.
-- The flow has changed since (commits 13b18e3 and ec2b486), and the
-  changes reach the databases only in the next run from a clean
-  checkout: the split buffers and their nets take different names, the
-  repair rounds route every net again (the route over kept wires is
-  removed),
-  a clean routed block is passed on without a second route, nets of many
-  loads near the slew limit are split behind new buffers, and the lane
-  places without routability inflation.
+  both modes (worst setup +3.7 ps, worst hold +6.3 ps), and every lane's
+  port registers meet their slice within 30 ps (Tenth pass, section 8).
+- The flow has changed since these builds. Commit 25263cf buffers each
+  net of few loads that misses slew beside its driver, in the repair
+  round and on the top's global routes, against the top's last five slew
+  pins; no build has run it. The top's repair round now tries
+  threshold-voltage swaps before its full round, and passes a block that
+  they close on without a second detailed route; on this pass's top they
+  met setup and hold but could not mend slew, so the full round ran.
+- A `make signoff` from a clean checkout has not run. By this pass's
+  stage times it takes about 6.1 hours when the top's swaps close its
+  repair round and about 7.9 when it routes again (Tenth pass, section 7).
 
 The RTL is frozen at commit 48b0ef7. Figures name their run in
 `runs/README.rst`.
@@ -66,38 +60,27 @@ SRAMs; the independent testbench, whose twelve runs pass at both levels
 with coverage and mutants, and the directed test of review case D5; the
 lane's port budgets, derived once from the flat timing (`doc/budgets.rst`);
 constraints by mode, with the scan ports false in functional mode at both
-levels; scan insertion with every chain flushed by simulation on the final
-databases of the seventh (lane) and eighth (top) passes; the four-state
-reset simulation; both levels to GDS with full sign-off runs; the
-functional checks of both levels on their final netlists (gatesim, equiv,
-lvs, rtl); clock-pin slew and port skew at both levels; setup and hold of
-the rebuilt lane and top at every corner and mode; flat timing of the
-assembled top; the project's own target checks, the flat timing script with its summary
-by port group, and `make handoff`, each seen to fail on a bad input; the
-integration notes (`doc/integration.rst`); CI with coverage; the RTL
-freeze.
+levels; scan insertion with every chain flushed by simulation; the
+four-state reset simulation; the lane signed off on its frozen outline;
+the functional checks of both levels on their final netlists (gatesim,
+equiv, lvs, rtl); clock-pin slew and port skew at both levels; setup and
+hold of both levels at every corner and mode; the project's own target
+checks, the flat timing script with its summary by port group, and `make
+handoff`, each seen to fail on a bad input; the integration notes
+(`doc/integration.rst`); CI with coverage; the RTL freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Lane: the signed-off lane (seventh pass) has one M4 short at a sort
-  SRAM pin. The flow's M5 blockage against it held in the ninth pass,
-  whose lane passes drc and routing, but that lane is not signed off
-  (Ninth pass, section 7).
-- Top: two slew pins (eighth pass, after its repair round sized up 36
-  drivers); the IR drop, which needs the top on its frozen outline; the
-  levels check, which needs a lane run that passes.
-- Outlines: the lane and top of the last signed-off builds are smaller
-  than the frozen outlines given in the integration notes. The ninth
-  pass built both on the frozen outlines but did not finish them.
-- `make signoff` takes about 7 hours by the stage times of the ninth
-  pass, against the 6 hours asked of a release run: the top routes in
-  full twice (86 minutes each) unless its routed database needs no
-  repair. A route of the repair rounds over kept wires was tried three
-  times and removed (Ninth pass, section 4).
+- Top: five slew pins at SS, on nets of one load that the detailed route
+  takes around the lanes (Tenth pass, section 6). The fix of commit
+  25263cf has not been built.
+- Neither level has been built by one commit of the flow from a clean
+  checkout, and `make signoff` is estimated over the 6 hours asked
+  (Tenth pass, section 7).
 - Mutants: lane 10 survives and changes only the frame time (10,292
-  cycles against 10,047); no document bounds the delay it adds. Four more
-  are shown equivalent by argument, not by proof
-  (`runs/bench_mutants.rst`).
+  cycles against 10,047); no document bounds the delay it adds
+  (`runs/bench_mutants.rst`, section 7). Four more are shown equivalent
+  by argument, not by proof.
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -108,19 +91,19 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +12.4 ps, hold +6.9 ps (seventh pass, flow of commit 2e7178b); top setup +6.0 ps, hold +7.9 ps (eighth pass, repair round of commit ec5f6ee); every corner and mode, extracted, full runs; flat timing of the assembled top passes (eighth pass) | `signoff run` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.7 ps, hold +6.7 ps (lane-final-3); top setup +3.7 ps, hold +6.3 ps (top-final-4); every corner and mode, extracted, full sign-off runs of the tenth pass; flat timing of the assembled top passes | `signoff run`, `make flat-timing` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
 | Pair stream delays | 355 ps | in the top's SDC | `signoff` sdc |
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
-| Partition utilization | 52% | 52.76% on the derived outline of the seventh pass's lane, a miss (52.01% for the lane of commit d8e9730 on the frozen outline, which the flow now keeps) | `make targets` |
-| Channels between partitions | at most 10 um | 8.64 um | `make targets` |
-| SLVT share | at most 32% of cells | 9.56% overall, lane 10.14%, top 7.78% (final databases, lane of the seventh pass, top of the eighth) | `make targets` |
-| Static IR drop | within 3% per rail | lane 0.62% and 0.65% (seventh pass); top not judged on the eighth pass's derived outline (the bump points lie off it); summed over the levels VDD 2.158%, VSS 2.467% for the lane of commit d8e9730 and top of commit 5c89015 | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | lane 20 chains of at most 351, top 109 chains of at most 349; all flushed on the final databases (lane of the seventh pass, top of the eighth) | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (lane of the seventh pass, top of the eighth) | `make targets` |
-| Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (seventh pass), 6 SRAMs | `signoff` size |
+| Partition utilization | 52% | 52.02% (lane of the tenth pass, frozen outline) | `make targets` |
+| Channels between partitions | at most 10 um | 8.64 um (tenth pass) | `make targets` |
+| SLVT share | at most 32% of cells | 9.48% overall, lane 10.03%, top 7.82% (final databases of the tenth pass) | `make targets` |
+| Static IR drop | within 3% per rail | lane 0.56% (VDD) and 0.49% (VSS), top 1.47% and 1.39% (sign-off runs of the tenth pass, estimates on the abstract SRAM models); summed over the levels VDD 2.024%, VSS 1.882% (`make targets` on the tenth pass) | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | longest chain lane 351, top 350 (final databases of the tenth pass); every chain of both levels flushed by `make scan-sim-final` on them | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (tenth pass) | `make targets` |
+| Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (lane-final-3), 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 20 of 20 (bench of commit 1f8aa23), top 28 of 30 and 20 of 20 (bench of commit 834275b); four survivors shown equivalent, one that changes only the frame time (`runs/bench_mutants.rst`) | `signoff run --only mutants` |
@@ -148,8 +131,9 @@ simulation, the target checks and the flat timing. It runs in two
 phases with `make -k -j 3`: the lane's flow and sign-off beside the top's
 flow, then the top's sign-off beside the project checks. Every step runs
 even when another one fails, and the target fails if any did. By the
-stage times of the ninth pass it takes about 7 hours (Ninth pass,
-section 6).
+stage times of the tenth pass it takes about 6.1 hours when the top's
+threshold-voltage swaps close its repair round and about 7.9 when the round
+routes again (Tenth pass, section 7).
 
 Other targets:
 
