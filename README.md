@@ -51,8 +51,9 @@ figure below is in `runs/signoff.csv` or the run record, with its run.
   stage times it takes about 6.1 hours when the top's swaps close its
   repair round and about 7.9 when it routes again (Tenth pass, section 7).
 
-The RTL is frozen at commit 48b0ef7. Figures name their run in
-`runs/README.rst`.
+The RTL is frozen at commit 48b0ef7. The figures of this README are
+those of the tenth pass, recorded in commit 89d07d5; each names its run
+in `runs/README.rst`.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -66,8 +67,8 @@ the functional checks of both levels on their final netlists (gatesim,
 equiv, lvs, rtl); clock-pin slew and port skew at both levels; setup and
 hold of both levels at every corner and mode; the project's own target
 checks, the flat timing script with its summary by port group, and `make
-handoff`, each seen to fail on a bad input; the integration notes
-(`doc/integration.rst`); CI with coverage; the RTL freeze.
+handoff`, each seen to fail on a bad input; CI with coverage; the RTL
+freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
@@ -81,6 +82,10 @@ Open (each sign-off miss has a row in `signoff/pending` with its figure):
   cycles against 10,047); no document bounds the delay it adds
   (`runs/bench_mutants.rst`, section 7). Four more are shown equivalent
   by argument, not by proof.
+- Integration notes: some figures of sections 4 to 9 still name older
+  runs, among them the top's power and port skew, the flat timing and the
+  target figures (`doc/integration.rst`, section 10).
+- The hand-off views were not rebuilt from the tenth pass's databases.
 - Release 1.0 has not been cut.
 
 ## Targets and results
