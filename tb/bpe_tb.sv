@@ -55,6 +55,15 @@ localparam int          READY_SETTLE      = 12;
 localparam int          REG_TIMEOUT       = 400;
 localparam int          FRAME_TIMEOUT     = 60000;
 localparam int          FRAME_LIMIT       = 16000;
+
+// The workload run holds its longest frame to the frame time of the
+// integration notes (section Frame time), which is that of seed 1. The bench
+// is deterministic, so the tolerance allows for no spread between runs. It is
+// the precision to which the notes state the figure.
+localparam int          FRAME_DATASHEET_CYCLES  = 10047;
+localparam int          FRAME_DATASHEET_SEED    = 1;
+localparam int          FRAME_TOLERANCE_PERCENT = 1;
+
 localparam int          MAX_PRINTED       = 40;
 localparam int          FETCH_TAGS        = 10;
 localparam int          FAR_LOW_FILL      = 10;
@@ -1377,6 +1386,23 @@ class Steps;
     // Test: workload
     // =========================================================================
 
+    static function void check_datasheet_frame();
+        int distance;
+        if (seed != FRAME_DATASHEET_SEED) begin
+            $display("frame time not held to the datasheet figure, which is that of seed %0d", FRAME_DATASHEET_SEED);
+            return;
+        end
+
+        distance = longest_frame - FRAME_DATASHEET_CYCLES;
+        if (distance < 0)
+            distance = -distance;
+        $display("frame time %0d cycles, datasheet %0d cycles, tolerance %0d%%", longest_frame,
+                 FRAME_DATASHEET_CYCLES, FRAME_TOLERANCE_PERCENT);
+        if (100 * distance > FRAME_TOLERANCE_PERCENT * FRAME_DATASHEET_CYCLES)
+            fail($sformatf("the workload frame took %0d cycles, more than %0d%% from the datasheet's %0d",
+                           longest_frame, FRAME_TOLERANCE_PERCENT, FRAME_DATASHEET_CYCLES));
+    endfunction
+
     static task test_workload();
         int first;
         wait_startup();
@@ -1398,6 +1424,7 @@ class Steps;
         if (longest_frame > FRAME_LIMIT)
             fail($sformatf("a 2,048-body workload frame took %0d cycles, over the limit of %0d", longest_frame,
                            FRAME_LIMIT));
+        check_datasheet_frame();
 
         remote_candidates();
 
