@@ -667,6 +667,10 @@ are estimates.
    * - The same at 888.89 ps
      - 8.93 us (estimate)
      - Derived from the row above
+   * - Longest frame, testbench, seeds 2 to 10
+     - 10,041 to 10,350 cycles (estimate)
+     - ``test=workload``, seeds 2 to 10, outside the sign-off runs, with
+       the testbench of commit fa92319 on the RTL frozen at commit 48b0ef7
    * - Frame, performance model at ``GROUP_SIZE`` = 4
      - 10,135 cycles (estimate)
      - ``python3 model/bpe_perf.py``, seed 1 (First synthesis and the query
@@ -679,6 +683,14 @@ One frame is in flight at a time. ``body_ready`` stays low from the frame's
 last body until its summary beat has left, so the cluster sends the next
 frame after the summary beat. A stalled pair stream or gaps in the body
 stream lengthen the frame.
+
+The first row holds for the two frames of seed 1. Other seeds draw other
+frames of the same statistics, which took up to 3.0% longer. From commit
+bf98374 on, the workload run of seed 1 fails when its longest frame lies
+more than 1% from the first row, so a change that moves the frame time
+fails the testbench until the row is measured again. The testbench holds
+the figure as ``FRAME_DATASHEET_CYCLES`` (``tb/bpe_tb.sv``), and the row
+and that parameter are changed together.
 
 10. Open items
 ==============

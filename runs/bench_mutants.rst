@@ -71,15 +71,17 @@ and was not proved by a tool.
        reads them. Only power changes.
    * - Lane
      - 10, ``loads_local`` stuck at 0 in set 2
-     - Survives, frame time only
+     - Caught by the frame-time check of ``+test=workload``
+       (commit bf98374), a survivor before it
      - The groups of query set 2 then wait until their bodies are loaded
        before their candidates start, even when every load is local. Only
        the timing of the pair beats and the summary moves. The workload
        frame takes 10,292 cycles against 10,047, within the limit of
-       16,000. No document gives a time from a group's loads to its first
-       candidate, or another figure that the mutant breaks (section 7), and
-       the performance model is not close enough to the RTL to show it
-       (section 5.2).
+       16,000 but 2.4% above the frame time of the integration notes
+       (section Frame time), which the workload run now holds to within
+       1% (sections 7 and 9). No document gives a time from a group's
+       loads to its first candidate, and the performance model is not
+       close enough to the RTL to show it (section 5.2).
    * - Lane
      - 25, fetch tag 8 held busy
      - Caught by the ten remote candidates of ``+test=workload``
@@ -416,7 +418,15 @@ it does not separate the two.
 
 A bound on the wait would need a stated time from a group's loads to its
 first candidate, which no document gives. No requirement was assumed in
-its place, no test was added, and mutant 10 stays a survivor.
+its place, no test was added, and mutant 10 stayed a survivor.
+
+That reading left out the integration notes, whose section Frame time
+gives the workload run's longest frame on seed 1, 10,047 cycles, as the
+frame time of the block. It is a measured estimate of this RTL and not a
+requirement, but it is a stated figure for exactly the run that the check
+drives, and the mutant moves it by 2.4%. The bench now holds the run to that figure within 1%
+(section 9), which catches mutant 10. The check does not bound the wait
+of a group itself, and the rest of this section still holds for it.
 
 8. Results on commit de7bf9a
 ============================
@@ -474,12 +484,143 @@ a difference. The machine's load average was about 15 during the runs.
 The top's bench, coverage and mutants were not run for this record, since
 nothing at the top changed.
 
-9. Open
-=======
+9. Frame time held to the integration notes
+===========================================
 
-The four equivalences rest on the reasons above and were not proved. Lane
-mutant 10 stays a survivor, since only the frame time shows it and no
-document gives a time from a group's loads to its first candidate or
-another figure that separates it (section 7). The lane meets its bar of 26
-with one mutant to spare. The top's mutant check was not run on commit
-1f8aa23 or for this record.
+Lane mutant 10 moves only the frame time of the workload run, and the
+integration notes (section Frame time) state that frame time, 10,047
+cycles for the two frames of seed 1. Commit bf98374 adds a check of the
+workload run against it. After the existing limit of 16,000 cycles, the
+run compares its longest frame with ``FRAME_DATASHEET_CYCLES`` (10,047)
+and fails when the two differ by more than ``FRAME_TOLERANCE_PERCENT``
+(1%, 100 cycles), above or below. The check applies to seed 1 alone,
+since other seeds draw other frames, and a run of another seed prints
+that it is not held to the figure. The integration notes name the
+parameter beside the figure, and the two are changed together.
+
+The bench is deterministic. Its frames and handshake timing come from the
+``+seed`` plusarg alone. The workload run of seed 1 took 10,047 cycles
+with every register started at random (``+verilator+rand+reset+2``) under
+simulator seeds 1, 2, 3 and 7, from all ones, and with a 1 ns clock, and
+the mutant check's own unmutated runs gave the same at both levels. The
+tolerance therefore allows for no spread between runs. It is the precision
+to which the notes state the figure, set well under the mutant's 2.4%. A
+change that moves the seed 1 frame by less than 1% passes, for example
+lane mutant 25 (10,080 cycles, 0.33%), which the ten remote candidates of
+section 5.1 catch instead.
+
+Other seeds give frames of the same statistics that differ by more than
+the tolerance. The workload run of seeds 1 to 10, with the bench of
+commit fa92319 built as the check builds it, gave the longest frames
+below. These runs are outside the sign-off list, and the integration
+notes now give their range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Longest frame (cycles)
+     - 10,047
+     - 10,041
+     - 10,118
+     - 10,105
+     - 10,170
+     - 10,244
+     - 10,043
+     - 10,157
+     - 10,090
+     - 10,350
+
+The check therefore holds one stated figure of one run. It bounds
+neither frames in general nor the wait of a group. Seed 10 takes 10,350
+cycles on the committed RTL, more than mutant 10 takes on seed 1.
+
+The check was seen to fail on two scratch copies outside the repository
+(not committed), one of the bench with the figure lowered to 9,900 and
+one of ``rtl/`` with ``loads_local`` of set 2 held at 0, each built as the
+check builds it and run through ``+test=workload +seed=1``. The check's
+own run of mutant 10 failed in the same way.
+
+.. code-block:: text
+
+   frame time 10047 cycles, datasheet 9900 cycles, tolerance 1%
+   ERROR at 18173.879 ns: the workload frame took 10047 cycles, more than 1% from the datasheet's 9900
+   BENCH FAIL
+
+   frame time 10292 cycles, datasheet 10047 cycles, tolerance 1%
+   ERROR at 18638.879 ns: the workload frame took 10292 cycles, more than 1% from the datasheet's 10047
+   BENCH FAIL
+
+The runs on commit bf98374 were ``signoff run signoff/NAME.toml --only
+mutants -j 3`` and ``--only lock,design,bench -j 3`` for both levels,
+each into its own folder. Coverage, gatesim and the other checks were not
+run, so the new check has not run on a netlist. The figures of section 8
+and these runs are compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Section 8 (commit de7bf9a)
+     - This run (commit bf98374)
+   * - Lane bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - Top bench
+     - Not run
+     - 12 of 12 runs pass
+   * - Lane mutants, all and control
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Lane survivors
+     - 7, 8, 10
+     - 7, 8
+   * - Top mutants, all and control
+     - Not run (28 of 30, 20 of 20 on commit 834275b)
+     - 28 of 30, 20 of 20
+   * - Top survivors
+     - Not run (17, 25 on commit 834275b)
+     - 17, 25
+   * - Workload frame, both levels
+     - 10,047 cycles
+     - 10,047 cycles
+   * - Workload frame with set 2's flag held at 0
+     - 10,292 cycles, BENCH PASS
+     - 10,292 cycles, BENCH FAIL
+   * - Mutants check, lane and top
+     - 422 s, not run
+     - 287 s, 866 s
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 287 s
+           note: survivor 7 (all): rtl/bpe_sync.sv:18: u_reset_sync.stage1 stuck at 1
+           note: survivor 8 (all): rtl/bpe_clock_gate.sv:12: u_query_gate.test_enable inverted at pin SE of u_scatter_gate.u_gate
+   10,all,caught,"test=workload,seed=1","rtl/lane_query.sv:923: 'group_stop[s] <= lane_end' stuck at 0, in the logic of u_query.loads_local"
+
+The top's check drew the same survivors as before and proved two further
+control mutants equivalent. None of its mutants was caught by the
+workload run, so the new check changed nothing there. The machine's load
+average was about 9 to 13 during the runs.
+
+10. Open
+========
+
+The four equivalences rest on the reasons above and were not proved.
+Lane mutant 10 stayed a survivor through section 8, and from commit
+bf98374 it is caught by the frame-time check of section 9. That check
+holds one run's figure within 1%. It does not bound the wait of a group,
+which no document gives, so a change that moves the seed 1 frame by less
+than 1%, or that shows only on other frames, still passes it. The lane
+meets its bar of 26 with two mutants to spare. The new check has not run
+in gatesim on either level's netlists, and coverage was not run again.

@@ -78,10 +78,13 @@ Open (each sign-off miss has a row in `signoff/pending` with its figure):
 - Neither level has been built by one commit of the flow from a clean
   checkout, and `make signoff` is estimated over the 6 hours asked
   (Tenth pass, section 7).
-- Mutants: lane 10 survives and changes only the frame time (10,292
-  cycles against 10,047); no document bounds the delay it adds
-  (`runs/bench_mutants.rst`, section 7). Four more are shown equivalent
-  by argument, not by proof.
+- Mutants: four survivors are shown equivalent by argument, not by
+  proof. Lane 10, which changes only the frame time (10,292 cycles
+  against 10,047), is caught from commit bf98374 by holding the workload
+  run of seed 1 within 1% of the frame time of the integration notes.
+  That check holds one run, and no document bounds the delay that the
+  mutant adds to a query group (`runs/bench_mutants.rst`, sections 7
+  and 9).
 - Integration notes: some figures of sections 4 to 9 still name older
   runs, among them the top's power and port skew, the flat timing and the
   target figures (`doc/integration.rst`, section 10).
@@ -111,7 +114,7 @@ is an estimate.
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (lane-final-3), 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
 | RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 20 of 20 (bench of commit 1f8aa23), top 28 of 30 and 20 of 20 (bench of commit 834275b); four survivors shown equivalent, one that changes only the frame time (`runs/bench_mutants.rst`) | `signoff run --only mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 28 of 30 and 20 of 20 (bench of commit bf98374); four survivors shown equivalent by argument (`runs/bench_mutants.rst`) | `signoff run --only mutants` |
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
 of the project's own is needed. `signoff` checks the clock-pin slew at
