@@ -70,15 +70,22 @@ FLAT_CLOCKS_NOTE     = $(FLAT_CLOCKS)$(if $(filter ideal,$(FLAT_CLOCKS)), (devel
 # of them, and the target fails at the end. The summary lists the rows by
 # instance, then the runs that gave no table, then the clock arrival figures
 # of each lane, then the failures.
+# The sessions are single-threaded and run FLAT_JOBS at a time, each
+# with its own log.
+FLAT_JOBS = 3
+
+.PHONY: $(FLAT_RUNS:%=flat-run-%)
+$(FLAT_RUNS:%=flat-run-%): flat-run-%:
+	@echo "flat-timing: $(subst _, ,$*), log in $(FLAT_WORK)/$*.log"
+	@{ $(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_WORK)); } \
+	  || { tail -n 5 $(FLAT_WORK)/$*.log; exit 1; }
+
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
 	rm -f $(FLAT_WORK)/*.table $(FLAT_WORK)/*.meet $(FLAT_WORK)/*.ports $(FLAT_WORK)/*.rpt $(FLAT_WORK)/*.log \
 	      $(FLAT_WORK)/summary.txt
 	@status=0; \
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
-	  echo "flat-timing: $(corner) $(mode), log in $(FLAT_WORK)/$(corner)_$(mode).log"; \
-	  { $(call flat_run,$(corner),$(mode),$(FLAT_WORK)); } \
-	    || { status=1; tail -n 5 $(FLAT_WORK)/$(corner)_$(mode).log; };)) \
+	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(FLAT_RUNS:%=flat-run-%) || status=1; \
 	{ echo "Flat timing of bpe_top, worst slack in ps"; \
 	  echo ""; \
 	  echo "lane netlist  $(LANE_NETLIST)"; \
