@@ -696,26 +696,15 @@ and that parameter are changed together.
 ==============
 
 The design is not signed off as a whole. On the tenth pass the lane reads
-SIGNOFF PASS with 29 checks passed (lane-final-3), and the top reads
-SIGNOFF OPEN with 28 passed and one check open (top-final-4), both on
-their frozen outlines (run record Tenth pass). Setup and hold are met at
-every corner and mode at both levels, and the flat timing of the
-assembled top passes on the final databases of that pass (Tenth pass,
-section 8). The open miss is given below with its figure, as it stands
-in the pending list of the sign-off configuration.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - Top slew
-     - 5 pins at SS over 0.32 ns, worst 0.3614 ns at
-       ``u_xbar.u_slice1.lookup_resp_data[97]$_DFF_P_/D``, on nets of one
-       load that the detailed route takes around the lanes. The flow now
-       buffers such nets beside their drivers; no build has run it.
-     - top-final-4
+SIGNOFF PASS with 29 checks passed (lane-final-3), on its frozen
+outline (run record Tenth pass). The top was rebuilt from its global
+routes in the eleventh pass, on that lane, and its detailed route left no
+slew miss. It reads SIGNOFF PASS with 29 checks passed (top-final-5, run
+record Eleventh pass), with IR drops of 1.47% (VDD) and 1.39% (VSS). The flat
+timing of the assembled top passes on the eleventh pass's databases at
+every corner and mode (worst setup +2.8 ps, worst hold +2.3 ps;
+Eleventh pass, section 5). No miss is held in the pending list of the
+sign-off configuration.
 
 The following are not yet available to the cluster.
 

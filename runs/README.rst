@@ -701,6 +701,60 @@ and lanes included, and utilization is taken over the core.
      - 0
      - 184,982
      - 59.3%
+   * - top-grt-14
+     - 28259d5
+     - bpe_top
+     - Global-route stage again from the tree of top-grt-13 on the
+       lane-route-5 views, with slew_split.tcl in its third round (16 nets
+       of one load buffered beside their drivers); 85 min, first global
+       route 45 min; final global routes, no slew pin
+     - -15.2
+     - n/a
+     - -27.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - top-route-8
+     - 28259d5
+     - bpe_top
+     - Detailed route of top-grt-14 (108 min, 14 threads, 27.8 GB), no
+       violations; extracted with the views of lane-final-3, flow
+       constraints, no slew pin
+     - -6.6
+     - n/a
+     - -3.7
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-eco-4
+     - 9feddaa
+     - bpe_top
+     - Repair round of top-route-8 on the lane-final-3 views: 19
+       threshold-voltage swaps met setup, hold (+23.0 ps through the lane
+       pins) and slew, and the routed database was passed on without a
+       second detailed route (5 min)
+     - +2.8
+     - 0
+     - +2.3
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-final-5
+     - 9feddaa
+     - bpe_top
+     - Final stage of top-eco-4 (20 min) and full sign-off (79 min, 12
+       cores): SIGNOFF PASS, 29 passed; electrical (no slew pin), drc,
+       lvs, routing, IR and levels pass; figures recorded
+     - +2.8
+     - 0
+     - +2.3
+     - n/a
+     - 0
+     - 184,982
+     - 59.3%
 
 2. Records
 ==========
@@ -763,6 +817,10 @@ The runs that decided something have a record of their own.
      - Repair rounds of both levels of the ninth pass to sign-off,
        threshold-voltage swaps on a routed block, and slew on long nets
        of few loads at the top
+   * - ``eleventh_pass.rst``
+     - The top rebuilt from its global routes with its slew nets
+       buffered beside their drivers, its repair round closed by swaps,
+       and two trials for run time
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

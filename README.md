@@ -16,44 +16,44 @@ planned size.
 
 ## Status
 
-Not signed off as a whole, and release 1.0 has not been cut. The last
-builds are those of the tenth pass (run record Tenth pass): both levels
-on their frozen outlines, taken from the detailed routes of the ninth
-pass through the repair rounds of the current flow. Every sign-off
-figure below is in `runs/signoff.csv` or the run record, with its run.
+Both levels read SIGNOFF PASS on their last builds, but not from one
+commit of the flow in one clean run, and release 1.0 has not been cut. The last
+builds are those of the eleventh pass (run record Eleventh pass) for the
+top and of the tenth pass (run record Tenth pass) for the lane, both on
+their frozen outlines.
+Every sign-off figure below is in `runs/signoff.csv` or the run record,
+with its run.
 
-- Lane: SIGNOFF PASS, 29 checks passed (run lane-final-3). Its repair
-  round and last fix ran with the flow of commit de7bf9a; its stages
-  through the detailed route are the ninth pass's build of commit
-  d771d93, placed with the routability inflation that the flow has since
-  turned off. Setup +16.7 ps and hold +6.7 ps are met at every corner
-  and mode, no pin misses slew, and the static IR drop is 0.56% (VDD)
-  and 0.49% (VSS).
-- Top: SIGNOFF OPEN, 28 checks passed, with only electrical open on
-  its pending row (run top-final-4). Its stages through the detailed
-  route are the ninth pass's, whose stage stamps equal those of the flow
-  of commit 99b1cf8; its repair round, final stage and sign-off ran with
-  that flow on the lane of lane-final-3. Setup +3.7 ps and hold +6.3 ps
-  are met at every corner and mode; drc, lvs, routing, the IR drop
-  (1.47% VDD, 1.39% VSS) and levels against the signed-off lane pass.
-  Five pins miss the 320 ps slew limit at SS, by up to 41.4 ps.
-- Flat timing of the four lanes in the top passes at SS, TT and FF in
-  both modes (worst setup +3.7 ps, worst hold +6.3 ps), and every lane's
-  port registers meet their slice within 30 ps (Tenth pass, section 8).
-- The flow has changed since these builds. Commit 25263cf buffers each
-  net of few loads that misses slew beside its driver, in the repair
-  round and on the top's global routes, against the top's last five slew
-  pins; no build has run it. The top's repair round now tries
-  threshold-voltage swaps before its full round, and passes a block that
-  they close on without a second detailed route; on this pass's top they
-  met setup and hold but could not mend slew, so the full round ran.
-- A `make signoff` from a clean checkout has not run. By this pass's
-  stage times it takes about 6.1 hours when the top's swaps close its
-  repair round and about 7.9 when it routes again (Tenth pass, section 7).
+- Lane: SIGNOFF PASS, 29 checks passed (run lane-final-3, commit
+  fa92319). Its repair round and last fix ran with the flow of commit
+  de7bf9a; its stages through the detailed route are the ninth pass's
+  build of commit d771d93, placed with the routability inflation that the
+  flow has since turned off. Setup +16.7 ps and hold +6.7 ps are met at
+  every corner and mode, no pin misses slew, and the static IR drop is
+  0.56% (VDD) and 0.49% (VSS). The bench has changed since that run
+  (commit bf98374), and the lane's bench and mutant checks pass on it.
+- Top: SIGNOFF PASS, 29 checks passed (run top-final-5). It was rebuilt
+  from its global routes in the eleventh pass on that lane, with the
+  flow of commit 9feddaa. Its detailed route left no slew miss, and 19
+  threshold-voltage swaps closed its repair round without a second
+  detailed route. Setup +2.8 ps and hold +2.3 ps are met at every corner
+  and mode, no pin misses slew (worst 308.2 ps against 320 ps), and drc,
+  lvs, routing, the IR drop (1.47% VDD, 1.39% VSS) and levels against
+  the signed-off lane pass. The flat timing of the assembled top passes
+  at SS, TT and FF in both modes, and every lane's port registers meet
+  their slice within 30 ps (Eleventh pass, sections 4 and 5).
+- The top's global-route stage now buffers each net of one load that
+  misses slew beside its driver (commit 25263cf). On the rebuilt top the
+  detailed route left no slew miss, and threshold-voltage swaps alone
+  closed its repair round, without a second detailed route.
+- A `make signoff` from a clean checkout has not run. By the stage times
+  of these passes it takes about 6.3 to 6.6 hours, against the 6 asked
+  (Eleventh pass, section 6).
 
 The RTL is frozen at commit 48b0ef7. The figures of this README are
-those of the tenth pass, recorded in commit 89d07d5; each names its run
-in `runs/README.rst`.
+those of the lane of the tenth pass (recorded in commit 89d07d5) and of
+the top of the eleventh pass (run record Eleventh pass); each names its
+run in `runs/README.rst`.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -72,12 +72,16 @@ freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Top: five slew pins at SS, on nets of one load that the detailed route
-  takes around the lanes (Tenth pass, section 6). The fix of commit
-  25263cf has not been built.
+- `make targets` did not run on the eleventh pass's top; its figures
+  below are the tenth pass's.
 - Neither level has been built by one commit of the flow from a clean
-  checkout, and `make signoff` is estimated over the 6 hours asked
-  (Tenth pass, section 7).
+  checkout. The lane is the tenth pass's build, placed with the ninth
+  pass's settings, and the top the eleventh pass's on it. `make signoff`
+  has not run, and by the stage times of these passes it takes about
+  6.3 to 6.6 hours against the 6 asked (Eleventh pass, section 6).
+- The lane's full sign-off run (lane-final-3) predates the bench of
+  commit bf98374; the lane's bench and mutant checks pass on that bench
+  in runs of their own (`runs/bench_mutants.rst`, section 9).
 - Mutants: four survivors are shown equivalent by argument, not by
   proof. Lane 10, which changes only the frame time (10,292 cycles
   against 10,047), is caught from commit bf98374 by holding the workload
@@ -85,10 +89,11 @@ Open (each sign-off miss has a row in `signoff/pending` with its figure):
   That check holds one run, and no document bounds the delay that the
   mutant adds to a query group (`runs/bench_mutants.rst`, sections 7
   and 9).
-- Integration notes: some figures of sections 4 to 9 still name older
-  runs, among them the top's power and port skew, the flat timing and the
-  target figures (`doc/integration.rst`, section 10).
-- The hand-off views were not rebuilt from the tenth pass's databases.
+- Integration notes: the top's figures of sections 4 to 9 name the tenth
+  pass or older runs, among them its power, port skew and clock
+  arrival, the flat timing and the target figures, and were not brought
+  to the eleventh pass (`doc/integration.rst`, section 10).
+- The hand-off views were not rebuilt from these databases.
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -99,7 +104,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.7 ps, hold +6.7 ps (lane-final-3); top setup +3.7 ps, hold +6.3 ps (top-final-4); every corner and mode, extracted, full sign-off runs of the tenth pass; flat timing of the assembled top passes | `signoff run`, `make flat-timing` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.7 ps, hold +6.7 ps (lane-final-3, full sign-off run of the tenth pass); top setup +2.8 ps, hold +2.3 ps (top-final-5, full sign-off run of the eleventh pass, and its flat timing); every corner and mode, extracted | `signoff run`, `make flat-timing` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
@@ -108,8 +113,8 @@ is an estimate.
 | Partition utilization | 52% | 52.02% (lane of the tenth pass, frozen outline) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um (tenth pass) | `make targets` |
 | SLVT share | at most 32% of cells | 9.48% overall, lane 10.03%, top 7.82% (final databases of the tenth pass) | `make targets` |
-| Static IR drop | within 3% per rail | lane 0.56% (VDD) and 0.49% (VSS), top 1.47% and 1.39% (sign-off runs of the tenth pass, estimates on the abstract SRAM models); summed over the levels VDD 2.024%, VSS 1.882% (`make targets` on the tenth pass) | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | longest chain lane 351, top 350 (final databases of the tenth pass); every chain of both levels flushed by `make scan-sim-final` on them | `make targets`, `make scan-sim-final` |
+| Static IR drop | within 3% per rail | lane 0.56% (VDD) and 0.49% (VSS), top 1.47% and 1.39% (sign-off runs of the tenth pass, and of the eleventh pass; estimates on the abstract SRAM models); summed over the levels VDD 2.024%, VSS 1.882% (`make targets` on the tenth pass) | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | longest chain lane 351, top 350 (final databases of the tenth pass); every chain of both levels flushed by `make scan-sim-final` on them, and again on the eleventh pass's top (109 chains, longest 351 with the lanes) | `make targets`, `make scan-sim-final` |
 | Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (tenth pass) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (lane-final-3), 6 SRAMs | `signoff` size |
 | Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
