@@ -163,7 +163,10 @@ sign-off.
    * - ``make fourstate``
      - PASS
    * - ``make targets``
-     - not run on this pass, for want of time after the sign-off run
+     - PASS, 7 of 7, after the sign-off run: utilization 52.02%, widest
+       channel 8.64 um, SLVT 9.48% (top 7.84%), IR drop over both levels
+       VDD 2.024% and VSS 1.878%, longest chain lane 351 and top 350, no
+       M6 in the bands, four-state clean
 
 6. Run time
 ===========
@@ -237,7 +240,6 @@ build. The top's tree would be balanced 82 ps off, so the wait stays.
 8. Open
 =======
 
-- ``make targets`` did not run on this pass (section 5).
 - Neither level was built by one commit of the flow from a clean
   checkout. The lane is the tenth pass's, placed with the ninth pass's
   settings, and its full sign-off run predates the bench of commit

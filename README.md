@@ -72,8 +72,6 @@ freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- `make targets` did not run on the eleventh pass's top; its figures
-  below are the tenth pass's.
 - Neither level has been built by one commit of the flow from a clean
   checkout. The lane is the tenth pass's build, placed with the ninth
   pass's settings, and the top the eleventh pass's on it. `make signoff`
@@ -113,7 +111,7 @@ is an estimate.
 | Partition utilization | 52% | 52.02% (lane of the tenth pass, frozen outline) | `make targets` |
 | Channels between partitions | at most 10 um | 8.64 um (tenth pass) | `make targets` |
 | SLVT share | at most 32% of cells | 9.48% overall, lane 10.03%, top 7.82% (final databases of the tenth pass) | `make targets` |
-| Static IR drop | within 3% per rail | lane 0.56% (VDD) and 0.49% (VSS), top 1.47% and 1.39% (sign-off runs of the tenth pass, and of the eleventh pass; estimates on the abstract SRAM models); summed over the levels VDD 2.024%, VSS 1.882% (`make targets` on the tenth pass) | `signoff` ir, `make targets` |
+| Static IR drop | within 3% per rail | lane 0.56% (VDD) and 0.49% (VSS), top 1.47% and 1.39% (sign-off runs of the tenth pass, and of the eleventh pass; estimates on the abstract SRAM models); summed over the levels VDD 2.024%, VSS 1.878% (`make targets` on the eleventh pass) | `signoff` ir, `make targets` |
 | Scan chains | at most 400 flops, none crossing a boundary | longest chain lane 351, top 350 (final databases of the tenth pass); every chain of both levels flushed by `make scan-sim-final` on them, and again on the eleventh pass's top (109 chains, longest 351 with the lanes) | `make targets`, `make scan-sim-final` |
 | Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (tenth pass) | `make targets` |
 | Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (lane-final-3), 6 SRAMs | `signoff` size |
