@@ -219,19 +219,22 @@ pin-map:
 # ============================================================================
 
 # Every level to GDS, the sign-off command at each, then the project's own
-# checks, in two phases. The first runs the lane's flow and sign-off
+# checks, in three phases. The first runs the lane's flow and sign-off
 # beside the top's flow, the second the top's sign-off beside the checks
-# that read both final databases. Each step runs even when another one
-# fails (-k), and the target fails if any did.
-SIGNOFF_FLOW_STEPS  = lane-signoff top-final
-SIGNOFF_CHECK_STEPS = top-signoff flat-timing scan-sim-final fourstate targets
-SIGNOFF_JOBS        = 3
+# that read both final databases, and the third the targets, which read
+# both sign-off reports. Each step runs even when another one fails (-k),
+# and the target fails if any did.
+SIGNOFF_FLOW_STEPS   = lane-signoff top-final
+SIGNOFF_CHECK_STEPS  = top-signoff flat-timing scan-sim-final fourstate
+SIGNOFF_REPORT_STEPS = targets
+SIGNOFF_JOBS         = 3
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_FLOW_STEPS) || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_CHECK_STEPS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_REPORT_STEPS) || status=1; \
 	[ $$status = 0 ] || echo "signoff: a step failed"; \
 	exit $$status
 

@@ -2,8 +2,9 @@
 # route.mk : clock tree, routing, fill and GDS of lane and top
 # ============================================================================
 
-.PHONY: lane-cts lane-grt lane-route lane-eco lane-fix lane-final lane-signoff lane-views-route lane-views-final lane-images-final \
-        top-cts top-grt top-route top-eco top-final top-signoff top-bumps top-images-final
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-fix lane-final lane-signoff \
+        lane-views-tree lane-views-route lane-views-final lane-images-final \
+        top-cts top-grt-route top-grt top-route top-eco top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
 # bpe_lane
@@ -19,13 +20,16 @@ LANE_CTS_INPUTS = $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
                   $(CURDIR)/flow/common/tree_pre.tcl $(CURDIR)/flow/common/tree_post.tcl \
                   $(CURDIR)/flow/common/port_buffers.tcl
 
-LANE_GRT_INPUTS = $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_LAYOUT_CONFIG)
+LANE_GRT_INPUTS = $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_LAYOUT_CONFIG) \
+                  $(LANE_FLOW)/grt_post.tcl $(CURDIR)/flow/common/slew_split.tcl
 
 LANE_ROUTE_INPUTS = $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_CONFIG)
 
 LANE_ECO_INPUTS = $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_CONFIG) \
                   $(LANE_FLOW)/flow.sdc $(CURDIR)/flow/common/eco.tcl \
-                  $(CURDIR)/flow/common/port_buffers.tcl $(CURDIR)/flow/common/slew_split.tcl
+                  $(CURDIR)/flow/common/port_buffers.tcl $(CURDIR)/flow/common/slew_split.tcl \
+                  $(CURDIR)/flow/common/extract.tcl $(CURDIR)/flow/common/eco_swap.tcl \
+                  $(CURDIR)/flow/common/vt_swap.tcl
 
 LANE_FINAL_INPUTS = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_LAYOUT_CONFIG)
 
@@ -33,13 +37,16 @@ lane-cts: lane-place
 	$(STAGE) $(LANE_RESULTS)/4_cts.odb "$(LANE_SETTINGS)" $(LANE_CTS_INPUTS) -- \
 	  bash -c "$(LANE_LAYOUT_ORFS) do-cts"
 
-lane-grt: lane-cts
-	$(STAGE) $(LANE_RESULTS)/5_1_grt.odb "$(LANE_SETTINGS)" $(LANE_GRT_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) do-grt"
+# Crowded nets are split after the stage's repair (grt_post.tcl).
+LANE_GRT_ARGS = POST_GLOBAL_ROUTE_TCL=$(LANE_FLOW)/grt_post.tcl \
+                SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.65
 
-# The lane's detailed routes take 14 threads. The first runs while the top
-# waits for its views, and the later ones beside the top's tree and global
-# routes, which keep about two cores busy.
+lane-grt: lane-cts
+	$(STAGE) $(LANE_RESULTS)/5_1_grt.odb "$(LANE_SETTINGS) $(LANE_GRT_ARGS)" $(LANE_GRT_INPUTS) -- \
+	  bash -c "$(LANE_LAYOUT_ORFS) $(LANE_GRT_ARGS) do-grt"
+
+# The lane's detailed routes take 14 threads, beside the top's tree and
+# global routes, which keep about two cores busy.
 LANE_ROUTE_THREADS = 14
 
 lane-route: lane-grt
@@ -52,12 +59,24 @@ lane-route: lane-grt
 # Its hold repair on the global routes keeps this setup margin free, by
 # which the routed lane of the sixth pass read setup better on its global
 # routes than extracted (15.0 ps).
+# As at the top, eco_swap.tcl first tries threshold-voltage swaps alone on
+# the extraction, and a lane that they bring to closure is passed on
+# without the round's second detailed route. Every path of the lane is
+# held to the floor.
 LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_PARASITICS=global ECO_HOLD_FLOOR=6 \
-                SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
+                SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 \
+                ECO_SWAP_PASSES=8 ECO_SWAP_HOLD_MARGIN=6
 
 lane-eco: lane-route
 	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \
-	  bash -c "$(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	  bash -c "rm -f $(LANE_RESULTS)/5_4_eco.odb \
+	           && $(LANE_LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	                EXTRACT_DB=$(LANE_RESULTS)/5_3_fillcell.odb EXTRACT_SPEF=$(LANE_RESULTS)/5_4_swap.spef \
+	           && $(LANE_LAYOUT_ORFS) $(LANE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl \
+	                RUN_LOG_NAME_STEM=5_4_swap ECO_SWAP_SPEF=$(LANE_RESULTS)/5_4_swap.spef \
+	           && { [ -f $(LANE_RESULTS)/5_4_eco.odb ] \
+	                || { $(LANE_LAYOUT_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS) run \
+	                       RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; }; }"
 
 # Last hold endpoints and router violations of the repair round, fixed on
 # its extracted parasitics, then a full detailed route on 14 threads, as
@@ -100,8 +119,19 @@ lane-views-final: lane-final
 	  $(LANE_RESULTS)/6_final.spef $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl -- \
 	  bash -c "$(call lane_views,$(LANE_RESULTS)/6_final.odb,$(LANE_WORK)/views/final,VIEW_SPEF=$(LANE_RESULTS)/6_final.spef)"
 
+# Views of the lane's tree stage, from which the top's tree is built while
+# the lane routes. The clock wires are estimated on M5, as the tree
+# builder laid them. On the ninth pass's lane the port registers' mean
+# arrival read 327.6 ps at SS and 223.6 ps at FF so, against 315.8 and
+# 216.3 ps on the extraction after its detailed route; the platform's
+# clock wire estimate gave 398.2 ps.
+lane-views-tree: lane-cts
+	$(STAGE) $(LANE_WORK)/views/tree/bpe_lane_slow.lib "$(LANE_SETTINGS)" $(LANE_RESULTS)/4_cts.odb \
+	  $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl -- \
+	  bash -c "$(call lane_views,$(LANE_RESULTS)/4_cts.odb,$(LANE_WORK)/views/tree,VIEW_CLOCK_LAYER=M5)"
+
 # Views of the routed lane from its detailed route, before the repair
-# round, from which the top's tree is built.
+# round, from which the top's global-route rounds balance and repair.
 lane-views-route: lane-route
 	$(STAGE) $(LANE_WORK)/views/route/bpe_lane_slow.lib "$(LANE_SETTINGS)" $(LANE_RESULTS)/5_3_fillcell.odb \
 	  $(LANE_FLOW)/func.sdc $(CURDIR)/flow/common/views.tcl $(CURDIR)/flow/common/extract.tcl -- \
@@ -114,8 +144,15 @@ lane-images-final: lane-final
 	IMAGE_DB=$(LANE_RESULTS)/6_final.odb IMAGE_DIR=$(CURDIR)/runs IMAGE_VIEWS=routed \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(CURDIR)/flow/common/images.tcl
 
+# Cores of each level's sign-off run, with SIGNOFF_ARGS such as --record.
+# The lane's runs while the top routes globally, which keeps two cores
+# busy, and the top's beside the project's checks.
+LANE_SIGNOFF_JOBS = 12
+TOP_SIGNOFF_JOBS  = 11
+SIGNOFF_ARGS     ?=
+
 lane-signoff: lane-final lane-views-final
-	signoff run signoff/bpe_lane.toml
+	signoff run signoff/bpe_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # bpe_top
@@ -124,9 +161,13 @@ lane-signoff: lane-final lane-views-final
 TOP_LAYOUT_ORFS = cd $(TOP_WORK) && $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/layout.mk \
                   WORK_HOME=$(TOP_WORK) LANE_BUILD=$(LANE_WORK)
 
-# The tree and the routes see the views of the routed lane, written from
-# its route stage, so that a change after routing, such as a repair
-# round, leaves them standing. The final report sees the final views.
+# The tree and the first global route see the views of the lane's tree
+# stage, so that the top need not wait for the lane's detailed route. The
+# global-route rounds and the detailed route see the views of the routed
+# lane, written from its route stage, so that a change after routing, such
+# as a repair round, leaves them standing. The repair round and the final
+# report see the final views.
+TOP_TREE_VIEWS  = LANE_VIEWS=$(LANE_WORK)/views/tree
 TOP_ROUTE_VIEWS = LANE_VIEWS=$(LANE_WORK)/views/route
 
 TOP_LAYOUT_CONFIG = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layout.mk
@@ -137,13 +178,19 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
                  $(TOP_FLOW)/tree_post.tcl $(TOP_FLOW)/restitch.tcl $(CURDIR)/flow/common/balance.tcl \
                  $(CURDIR)/flow/common/leaves.tcl \
                  $(CURDIR)/flow/common/tree_post.tcl $(CURDIR)/flow/common/port_buffers.tcl \
-                 $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
+                 $(LANE_WORK)/views/tree/bpe_lane_slow.lib $(LANE_WORK)/views/tree/bpe_lane_fast.lib
 
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
-                 $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl $(TOP_FLOW)/grt_repair.tcl \
-                 $(TOP_FLOW)/grt_spef.tcl $(CURDIR)/flow/common/slew_split.tcl \
+TOP_GRT_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
+                       $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/grt_post.tcl \
+                       $(LANE_WORK)/views/tree/bpe_lane_slow.lib $(LANE_WORK)/views/tree/bpe_lane_fast.lib
+
+TOP_GRT_FIRST = 5_0_grt.odb 5_0_grt.sdc 5_0_grt_slow.spef 5_0_grt_fast.spef
+
+TOP_GRT_INPUTS = $(addprefix $(TOP_RESULTS)/,$(TOP_GRT_FIRST)) $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
+                 $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/grt_spef.tcl $(CURDIR)/flow/common/slew_split.tcl \
                  $(CURDIR)/flow/common/rebalance.tcl \
-                 $(CURDIR)/flow/common/balance.tcl $(CURDIR)/flow/common/port_buffers.tcl
+                 $(CURDIR)/flow/common/balance.tcl $(CURDIR)/flow/common/port_buffers.tcl \
+                 $(LANE_WORK)/views/route/bpe_lane_slow.lib $(LANE_WORK)/views/route/bpe_lane_fast.lib
 
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_CONFIG)
 
@@ -167,9 +214,9 @@ top-bumps: top-floorplan
 	  signoff/bpe_top.toml > $(TOP_WORK)/bpe_top.toml
 	mv $(TOP_WORK)/bpe_top.toml signoff/bpe_top.toml
 
-top-cts: top-place lane-views-route
+top-cts: top-place lane-views-tree
 	$(STAGE) $(TOP_RESULTS)/4_cts.odb "$(TOP_SETTINGS)" $(TOP_CTS_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) do-cts"
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_TREE_VIEWS) do-cts"
 
 # The clock nets lose their double spacing before global routing
 # (grt_pre.tcl). After it, grt_repair.tcl buffers bare ports and sets the
@@ -181,9 +228,17 @@ TOP_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_pr
                POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_post.tcl ENABLE_RESISTANCE_AWARE=1 \
                SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85
 
-top-grt: top-cts
+# The first global route is kept as 5_0_grt, from which the rounds start.
+top-grt-route: top-cts
+	$(STAGE) $(TOP_RESULTS)/5_0_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_ROUTE_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_TREE_VIEWS) $(TOP_GRT_ARGS) do-grt \
+	           && cd $(TOP_RESULTS) \
+	           && for file in $(TOP_GRT_FIRST); do cp \$${file/5_0/5_1} \$$file || exit 1; done"
+
+top-grt: top-grt-route lane-views-route
 	$(STAGE) $(TOP_RESULTS)/5_1_grt.odb "$(TOP_SETTINGS) $(TOP_GRT_ARGS)" $(TOP_GRT_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) $(TOP_GRT_ARGS) do-grt \
+	  bash -c "cd $(TOP_RESULTS) \
+	           && for file in $(TOP_GRT_FIRST); do cp \$$file \$${file/5_0/5_1} || exit 1; done \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_repair_1 GRT_REPAIR_ROUND=1 \
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl \
@@ -234,13 +289,18 @@ top-eco: top-route lane-views-final
 	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
 	           && cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc"
 
+# The flow's own drop analysis and metrics took 16 of the final stage's 20
+# minutes on the eleventh pass, and nothing reads them: sign-off analyses
+# drop on the bumps, and times the block itself.
+TOP_FINAL_ARGS = PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= SKIP_REPORT_METRICS=1
+
 top-final: top-eco lane-final
-	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS)" $(TOP_FINAL_INPUTS) -- \
-	  bash -c "$(TOP_LAYOUT_ORFS) do-finish && $(TOP_LAYOUT_ORFS) do-gds"
+	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS) $(TOP_FINAL_ARGS)" $(TOP_FINAL_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_FINAL_ARGS) do-finish && $(TOP_LAYOUT_ORFS) do-gds"
 
 top-images-final: top-final
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_DIR=$(CURDIR)/runs IMAGE_VIEWS=routed \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(CURDIR)/flow/common/images.tcl
 
 top-signoff: top-final lane-views-final
-	signoff run signoff/bpe_top.toml
+	signoff run signoff/bpe_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -7,7 +7,8 @@
 # VIEW_DB names the database, VIEW_SDC its functional constraints and
 # VIEW_LIB the model to write. VIEW_IDEAL_CLOCK=1 marks a database that has
 # no clock tree yet, and VIEW_SPEF gives the extracted parasitics of a routed
-# one.
+# one. VIEW_CLOCK_LAYER estimates the wires of a tree not yet routed on
+# that layer, as the tree builder did.
 
 set ideal_clock [expr {[info exists ::env(VIEW_IDEAL_CLOCK)] && $::env(VIEW_IDEAL_CLOCK)}]
 
@@ -35,6 +36,9 @@ unset_path_exceptions -from [get_ports -quiet scan_in*]
 unset_path_exceptions -to   [get_ports -quiet scan_out*]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(VIEW_CLOCK_LAYER)]} {
+    set_wire_rc -clock -layer $::env(VIEW_CLOCK_LAYER)
+}
 if {[info exists ::env(VIEW_SPEF)]} {
     read_spef $::env(VIEW_SPEF)
 } else {
