@@ -15,7 +15,10 @@ OPENROAD  = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # to them, since their next state is a mux.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs its own steps one at a time. Under make -j its targets on one
+# command line, such as do-yosys-canonicalize do-yosys, would run at once
+# and read each other's results before they exist.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all lane top clean-lane clean-top \

@@ -24,7 +24,7 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 
 # Every session of the hand-off runs in its own work folder, so the
 # databases' folders are only read.
-HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+HANDOFF_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(HANDOFF_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 HANDOFF_LANE_ORFS = mkdir -p $(HANDOFF_WORK) && cd $(HANDOFF_WORK) \
