@@ -24,15 +24,20 @@ the block, feed it, clock it, reset it, meet its port budgets and test it.
 
 The design is not signed off. Section 10 lists what is open. Every
 measured figure names the run that made it, and most stand in tables so
-that they can be replaced in place. Figures come from the tenth pass
-wherever they have been measured on it, and the runs of that pass are
-listed below as rows of the run table (Implementation runs). Both levels
-of the tenth pass are built on the frozen outlines of section 2.1. The
-lane's stages from synthesis through detailed route are those of the ninth
-pass's build of commit d771d93, so the lane is not the product of one
-commit of the flow. The top's stages through detailed route are those of
-the ninth pass too, and their stage stamps equal those that the flow of
-commit 99b1cf8 computes.
+that they can be replaced in place. Figures come from the eleventh pass,
+the last build whose levels both read SIGNOFF PASS, wherever it measured
+them. The eleventh pass pairs the lane of the tenth pass (lane-final-3)
+with a top rebuilt from its global-route stage on that lane
+(top-final-5). Both levels stand on the frozen outlines of section 2.1.
+The runs are listed below as rows of the run table (Implementation runs).
+
+The lane's stages from synthesis through detailed route are those of the
+ninth pass's build of commit d771d93, and its repair round, last fix and
+final stage ran at commit de7bf9a, so the lane is not the product of one
+commit of the flow. The top keeps the stages of its ninth-pass build
+(commit 6f87942) from synthesis through its clock tree. Its global-route
+stage and detailed route ran again at commit 28259d5, and its repair round
+and final stage at commit 9feddaa.
 
 .. list-table::
    :header-rows: 1
@@ -58,69 +63,55 @@ commit 99b1cf8 computes.
      - de7bf9a
      - ``bpe_lane``
      - Final stage of lane-fix-4, its final views and its full sign-off
-       run (Tenth pass, section 4)
-   * - top-route-7
+       run, SIGNOFF PASS with 29 checks passed (Tenth pass, section 4)
+   * - top-grt-13
      - 6f87942
      - ``bpe_top``
-     - Detailed route of top-grt-13, which took the top from synthesis
-       through its global-route stage on the route views of lane-route-5,
-       built for the ninth pass (Ninth pass, section 5)
-   * - top-eco-3
-     - 99b1cf8
-     - ``bpe_top``
-     - Repair round of top-route-7, threshold-voltage swaps and then the
-       full round, on the final views of lane-final-3 (Tenth pass,
+     - Top from synthesis through its global-route stage on the route
+       views of lane-route-5, built for the ninth pass, of which the
+       eleventh pass keeps the stages through the clock tree (Ninth pass,
        section 5)
-   * - top-final-4
-     - 99b1cf8
+   * - top-grt-14
+     - 28259d5
      - ``bpe_top``
-     - Final stage of top-eco-3 and its full sign-off run (Tenth pass,
-       section 5)
-
-No database of the tenth pass was built with the flow of commit 25263cf,
-which changes the top's global-route stage and the split of nets that
-miss slew.
-
-Some figures have not been measured again on the tenth pass. They keep the
-older runs below and are marked as figures of the older build wherever
-they stand.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Commit
-     - Level
-     - What it is
-   * - lane-eco-2
-     - d8e9730
-     - ``bpe_lane``
-     - Lane of the sixth pass after its repair round, with its final
-       stage, final views and full sign-off run (Sixth pass, sections 4
-       and 5)
-   * - lane-eco-1
-     - 9462b08
-     - ``bpe_lane``
-     - The lane around which the top of commit 5c89015 was built (Fourth
-       pass, section 2)
-   * - top-eco-1
-     - 5c89015
+     - Global-route stage again from the tree of top-grt-13, on the route
+       views of lane-route-5, with each net of one load that misses slew
+       buffered beside its driver (Eleventh pass, section 2)
+   * - top-route-8
+     - 28259d5
      - ``bpe_top``
-     - Top of the sixth pass after its repair round, with its final stage
-       and full sign-off run (Sixth pass, sections 3 and 5)
-   * - flat timing
-     - 5c89015 with 9462b08
+     - Detailed route of top-grt-14 (Eleventh pass, section 3)
+   * - top-eco-4
+     - 9feddaa
+     - ``bpe_top``
+     - Repair round of top-route-8 on the final views of lane-final-3,
+       closed by threshold-voltage swaps without a second detailed route
+       (Eleventh pass, section 3)
+   * - top-final-5
+     - 9feddaa
+     - ``bpe_top``
+     - Final stage of top-eco-4 and its full sign-off run with the lane of
+       lane-final-3, SIGNOFF PASS with 29 checks passed (Eleventh pass,
+       section 4)
+   * - checks
+     - 9feddaa, flat timing 305d3ed
      - both
-     - ``make flat-timing`` on the final netlists of top-eco-1 and
-       lane-eco-1 (Flat timing across lane boundaries, section 3)
-   * - targets
-     - 5c89015 with d8e9730
-     - both
-     - ``make targets`` and ``make scan-sim-final`` on the final databases
-       of top-eco-1 and lane-eco-2 (Sixth pass, section 5)
+     - ``make flat-timing``, ``make targets``, ``make scan-sim-final`` and
+       ``make fourstate`` on the final databases of top-final-5 and
+       lane-final-3 (Eleventh pass, section 5)
 
-The top of commit 5c89015 was never built on the lane of commit d8e9730,
-so figures of top-eco-1 describe it with the lane of commit 9462b08.
+The generated tables of sections 2.1, 2.2, 4.1 and 5.2 were written
+again for these notes from the same final databases, each by the command
+that its section names. The lane's full sign-off run predates the testbench of
+commit bf98374, and the top's followed it.
+
+The flow of commit d18b080 builds the top's tree and first global route
+on other views of the lane (section 5.3) and changes the lane's global
+route and repair round. No database of the eleventh pass was built with
+it.
+
+Where the eleventh pass has no figure, the figure of an older run is kept
+and marked as such where it stands.
 
 2. Outlines and pins
 ====================
@@ -139,15 +130,13 @@ Level        Die (um)          Core (um)         Die area (um2) Die-area goal (u
 ``bpe_top``  483.84 x 382.32   483.84 x 381.24   184,981.7      at most 184,982
 ============ ================= ================= ============== =====================
 
-The sign-off run of lane-final-3 measured the lane's die area, and its
-goals check passed it. The final stage of top-final-4 reports the top's die
-area as 184,982 um2, rounded. Its sign-off run, whose goals check judges
-that area, had not reported when these notes were written.
+The sign-off runs of lane-final-3 and top-final-5 measured these die
+areas, and their goals checks passed them.
 
 The top's core reaches the north, east and west edges of the die. Only the
 south edge keeps a margin of 1.08 um. The four lanes stand upright (R0) in
 one row with channels of 8.64 um, and the strip below them is 198.72 um
-tall. The placement of the lanes in the top's final database of top-final-4
+tall. The placement of the lanes in the top's final database of top-final-5
 is given below, in the top's coordinates, as generated by ``make pin-map``
 (section 2.2).
 
@@ -169,16 +158,16 @@ script (``flow/common/pins.tcl``, called by ``flow/bpe_top/pins.tcl`` and
 east, in dictionary order of their names within a group, and leaves empty
 slots between groups (8 at the top, 4 in the lane). Consecutive pins
 alternate between M3 and M5, each on the nearest track of its layer. An M3
-pin is 0.018 x 0.2 um and an M5 pin 0.024 x 0.2 um. The top's 500 ports are
-0.889 um apart and the lane's 754 ports 0.139 um apart, as the floorplan
-logs of top-route-7 and lane-route-5 report.
+pin is 0.018 x 0.2 um and an M5 pin 0.024 x 0.2 um. Within a group the
+top's 500 ports are 0.889 um apart and the lane's 754 ports 0.139 um apart.
 
-The tables of this section are generated by ``make pin-map``
-(``flow/common/pin_map.tcl``) from the final databases of top-final-4 and
-lane-final-3. The script finds the groups from the gaps between pins, so a
-group is named by its ports and not taken from the pin script. Coordinates
-are the pin centers along the edge. Each table so generated is the same
-as that of the older build (top-eco-1 or lane-eco-2).
+The tables of this section were generated by ``make pin-map``
+(``flow/common/pin_map.tcl``), run at commit d18b080 on the final databases
+of top-final-5 (9feddaa) and lane-final-3 (de7bf9a). The script finds the
+groups from the gaps between pins, so a group is named by its ports and not
+taken from the pin script. Coordinates are the pin centers along the edge.
+Each table is the same as the one generated from the tenth pass's final
+databases (top-final-4 with lane-final-3).
 
 The top's ports are grouped as below. The body stream sits under the box
 store and the ingest logic, the pair stream under the pair merge, and the
@@ -229,8 +218,8 @@ row. It is three horizontal bands, each a ninth of the lane's height,
 centered in the three thirds of the lane, with edges midway between M6
 tracks (``flow/common/bands.tcl``). The lane's M6 tracks have a pitch of
 0.064 um, so the bands hold 955 of the lane's 2,869 M6 tracks. The bands are
-given below. The lane's and the top's coordinates are those that the
-floorplan logs of lane-route-5 and top-route-7 report.
+given below, with the coordinates and tracks that ``make targets`` (commit
+9feddaa) reports on the final databases of lane-final-3 and top-final-5.
 
 ====== ================== ================== =========== =========
 Band   Lane y (um)        Top y (um)         Height (um) M6 tracks
@@ -251,14 +240,15 @@ band, since M5 below belongs to the lanes and the strip, and M7 above holds
 the top's signals and straps. M8 and M9 carry the top's supply mesh, so the
 bands are the only routing that the top leaves to the cluster.
 
-The bands are clear in the final databases of lane-final-3 and
-top-final-4. In each level every band is covered by an M6 blockage across
-the die and holds no M6 wire, no via to or from M6, no supply shape and no
-M6 shape of a placed cell or lane, as read from each database in an
-OpenROAD session for these notes. The same reading outside the bands finds
-wires, vias, straps and the lanes' M6 shapes. ``make targets`` has not run
-on the tenth pass. On the older build it found no M6 shape of either level
-in the bands (lane of lane-eco-2, top of top-eco-1).
+The bands are clear in the final databases of the eleventh pass. On
+lane-final-3 and top-final-5, ``make targets`` found no M6 wire, via to or
+from M6, supply shape or pin shape of either level in a band, an M6
+blockage over the whole width of the top's die in each band, and no M6
+rectangle in a band of the lane's abstract. That check does not read the
+M6 shapes of placed cells and lanes. An OpenROAD session on the final
+databases of the tenth pass (lane-final-3 with top-final-4, an older top)
+found none of those in a band and found them outside the bands. It has not
+been run on top-final-5.
 
 4. Supply
 =========
@@ -279,7 +269,7 @@ positions, and a cluster bump map that differs needs the analysis run again
 with its own points.
 
 The supply pins of the top's final database are given below, generated by
-``make pin-map`` from top-final-4. The M9 straps are the pins that the bumps
+``make pin-map`` from top-final-5. The M9 straps are the pins that the bumps
 land on. The other shapes are stubs where the rails and straps meet the die
 edge.
 
@@ -347,30 +337,31 @@ on the requirements' counted SRAM powers (1.5 mW per 256x32, 3 mW per
 256x128, 4 mW per 2048x39) and the activity of the workload run, so they
 are estimates.
 
-============ ===== =============== =============== =========================================================
-Level        Share VDD             VSS             Run
-============ ===== =============== =============== =========================================================
-``bpe_lane`` 1.0%  0.56% (3.89 mV) 0.49% (3.43 mV) Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``  2.0%  1.46%           1.67%           Sign-off of top-eco-1 (5c89015), older build
-Sum          3.0%  2.158%          2.467%          ``make targets``, lane-eco-2 with top-eco-1, older build
-============ ===== =============== =============== =========================================================
+============ ===== ================ =============== =========================================================
+Level        Share VDD              VSS             Run
+============ ===== ================ =============== =========================================================
+``bpe_lane`` 1.0%  0.56% (3.89 mV)  0.49% (3.43 mV) Sign-off of lane-final-3 (de7bf9a)
+``bpe_top``  2.0%  1.47% (10.28 mV) 1.39% (9.72 mV) Sign-off of top-final-5 (9feddaa)
+Sum          3.0%  2.024%           1.878%          ``make targets`` (9feddaa), top-final-5 with lane-final-3
+============ ===== ================ =============== =========================================================
 
-Taken against the 0.63 V of the slow corner, the lane's drops of
-lane-final-3 are 0.62% and 0.54%.
+Taken against the 0.63 V of the slow corner, the drops are 0.62% and 0.54%
+in the lane, 1.63% and 1.54% in the top, and 2.25% and 2.09% in all.
 
 The power behind these drops is given below, from the same sign-off runs
-on the workload activity (``test=workload``, seed 1), and is an estimate
-for the same reason. The top's figure includes its four lanes.
+on the workload activity (``test=workload``, seed 1) at the typical
+corner, and is an estimate for the same reason. The top's figure includes
+its four lanes.
 
-============ ========== ============================================
-Level        Power (mW) Run
-============ ========== ============================================
-``bpe_lane`` 43.0       Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``  242.1      Sign-off of top-eco-1 (5c89015), older build
-============ ========== ============================================
+============ ================== ==================================
+Level        Power (mW)         Run
+============ ================== ==================================
+``bpe_lane`` 43.0 (estimate)    Sign-off of lane-final-3 (de7bf9a)
+``bpe_top``  243.2 (estimate)   Sign-off of top-final-5 (9feddaa)
+============ ================== ==================================
 
-At 0.63 V the top's 242.1 mW of the older build is about 384 mA a rail
-(estimate), which the cluster's bumps must carry.
+Taken at the 0.63 V of the slow corner, the top's 243.2 mW is about 386 mA
+a rail (estimate), which the cluster's bumps must carry.
 
 5. Clocks
 =========
@@ -395,49 +386,55 @@ Clock        ``func``     ``shift``    Use
 The table below gives the mean clock arrival at the registers of each level
 at each corner and the mean arrival at the lane's port registers, which the
 lane's timing views give as their clock tree path. The port budgets of
-section 7 count from the top's mean arrival.
+section 7 count from the top's mean arrival. The table was generated by
+``flow/clock_figures.sh`` at commit 9a3caea. It runs
+``flow/clock_figures.tcl`` in one single-threaded sta session a level and
+corner, on the final netlist and extraction of top-final-5 (9feddaa) and of
+lane-final-3 (de7bf9a) with each level's functional constraints and, for
+the top, the final views of lane-final-3. Its last two rows are the clock
+tree paths of the final views of lane-final-3 and of the route views of
+lane-route-5 (d771d93).
 
-=================================================== ======== ======== ======== ======================================
-Figure                                              SS (ps)  TT (ps)  FF (ps)  Run
-=================================================== ======== ======== ======== ======================================
-Top, ``clk_core``, mean over its registers          643.5    494.5    410.4    top-final-4 (99b1cf8), sta session
-Top, ``clk_reg``, mean over its registers           80.6     60.1     49.1     top-final-4 (99b1cf8), sta session
-Lane, mean over all its registers                   317.6    242.6    201.2    Sign-off of lane-final-3 (de7bf9a)
-Lane, mean over its port registers (views)          315.9    252.0    216.2    Final views of lane-final-3 (de7bf9a)
-Lane counted by the top's tree and balance (views)  315.8    252.0    216.3    Route views of lane-route-5 (d771d93)
-=================================================== ======== ======== ======== ======================================
+================================================== ======= ======= ======= =================
+Figure                                             SS (ps) TT (ps) FF (ps) Read from
+================================================== ======= ======= ======= =================
+Top, ``clk_core``, mean over its registers         642.5   493.7   409.8   sta session, top
+Top, ``clk_reg``, mean over its registers          80.6    60.1    49.0    sta session, top
+Lane, mean over all its registers                  317.6   242.6   201.2   sta session, lane
+Lane, mean over its port registers                 339.1   265.1   224.7   sta session, lane
+Lane, mean over its port registers (views)         315.9   252.0   216.2   Final views
+Lane counted by the top's tree and balance (views) 315.8   252.0   216.3   Route views
+================================================== ======= ======= ======= =================
 
-The top's figures were measured for these notes in one sta session a
-corner on the final netlist and extraction of top-final-4, with the final
-views of lane-final-3 for the lanes and the top's functional constraints,
-which compute the mean arrival that the port budgets count from. The same
-session on the lane's final netlist and extraction gave the lane's
-sign-off figures within 0.1 ps at every corner. The top's sign-off run had
-not reported when these notes were written.
+The sessions agree with the sign-off runs within 0.1 ps. The sign-off of
+top-final-5 reads a mean of 642.6, 493.8 and 409.8 ps for ``clk_core`` and
+80.6, 60.1 and 49.0 ps for ``clk_reg``, and the sign-off of lane-final-3
+reads 317.6, 242.6 and 201.2 ps.
 
 The views count from the lane's clock pin, driven by an ideal source, and
-were written by the view script with the lane's final extraction and its
-functional constraints. Their logs give 680 port registers and a mean
-over all registers of 296.1, 230.4 and 193.3 ps at SS, TT and FF. The
-sign-off drives the lane's clock port through a ``BUFx4_ASAP7_75t_R``, as
-the lane's constraints do, which puts its mean 21.5 ps later at SS. The
-top's tree and its balance on global routes (top-route-7) read the route
-views of lane-route-5, and its repair round and sign-off (top-eco-3,
-top-final-4) read the final views of lane-final-3, so the top was built
+were written by the view script with the lane's extraction and its
+functional constraints, over the lane's 680 port registers. The lane's
+sessions, like its sign-off, drive its clock port through a
+``BUFx4_ASAP7_75t_R``, as the lane's constraints do, which puts its port
+registers 23.2 ps later at SS than the views count them. The top's tree
+(top-grt-13) and its global-route rounds (top-grt-14) read the route views
+of lane-route-5, and its repair round and sign-off (top-eco-4,
+top-final-5) read the final views of lane-final-3, so the top was built
 and repaired on clock tree paths within 0.2 ps of each other.
 
 The arrival of ``clk_core`` at each lane's clock pin inside the top is
-given below, from the same sta sessions on top-final-4. A lane's port
-registers see this arrival plus the clock tree path of its view.
+given below, generated by the same command from the same sessions on
+top-final-5. A lane's port registers see this arrival plus the clock tree
+path of its view.
 
-=========== ======== ======== ========
-Lane        SS (ps)  TT (ps)  FF (ps)
-=========== ======== ======== ========
-``u_lane0`` 381.3    293.9    244.4
-``u_lane1`` 394.3    309.1    260.3
-``u_lane2`` 358.9    277.0    230.5
-``u_lane3`` 374.5    292.5    245.3
-=========== ======== ======== ========
+=========== ======= ======= =======
+Lane        SS (ps) TT (ps) FF (ps)
+=========== ======= ======= =======
+``u_lane0`` 379.5   292.5   243.2
+``u_lane1`` 391.9   307.0   258.4
+``u_lane2`` 358.1   276.4   230.0
+``u_lane3`` 373.7   291.8   244.6
+=========== ======= ======= =======
 
 5.3 How the top counts each lane
 --------------------------------
@@ -449,34 +446,48 @@ arrival of the lane's port registers, which launch or capture through a pin
 other than the clock and scan pins. The mean over all the lane's registers
 would not serve, since the port registers arrive 19.8 to 22.9 ps after it
 (final views of lane-final-3) and the top must meet the port registers.
-The tree and the balance on global routes read the views of the routed
-lane, and the repair round and sign-off read its final views.
+
+The top of the eleventh pass was built with its tree and its global-route
+rounds on the route views of lane-route-5, and its repair round and
+sign-off read the final views of lane-final-3. The flow of commit d18b080
+builds the top's tree and first global route on the views of the lane's
+tree stage, whose clock wires are estimated on M5 as the tree builder laid
+them (``lane-views-tree`` in ``flow/route.mk``), and the global-route rounds
+on the route views, so that the top's tree need not wait for the lane's
+detailed route. On the tree stage of lane-route-5 those views give the
+port registers a mean arrival of 327.6 ps at SS, 11.8 ps over its route
+views (commit d18b080).
 
 The flat timing measures where each lane's port registers and its slice's
 registers meet, as the slice mean less the port mean. The limit of 30 ps is
-judged at SS in ``func`` mode. Its figures are given below, from the flat
-timing of top-eco-1 with lane-eco-1, an older build. The flat timing has
-not run on the tenth pass.
+judged at SS in ``func`` mode. Its figures are given below, as ``make
+flat-timing`` (commit 305d3ed) reports them in ``func`` mode on the final
+databases of top-final-5 and lane-final-3. A negative figure means that
+the slice's registers are clocked before the lane's port registers.
 
 ========= ======= ======= ======= ======
 Lane      SS (ps) TT (ps) FF (ps) Result
 ========= ======= ======= ======= ======
-u_lane0   8.7     0.4     -4.6    pass
-u_lane1   14.6    0.4     -7.3    pass
-u_lane2   16.0    3.2     -3.8    pass
-u_lane3   5.2     -11.0   -19.2   pass
+u_lane0   -13.4   -19.9   -23.9   pass
+u_lane1   -23.6   -32.5   -37.4   pass
+u_lane2   7.8     -4.9    -12.1   pass
+u_lane3   -9.0    -21.4   -27.7   pass
 ========= ======= ======= ======= ======
+
+At TT and FF, where the limit is not judged, ``u_lane1`` lies 32.5 and
+37.4 ps apart. Every boundary path meets setup and hold in that flat
+timing at every corner and mode.
 
 Within each level the port registers stay near the mean arrival. The
 sign-off's port-skew check, at SS in ``func`` mode, is given below.
 
-============ ============ ============== =============== ========== ============================================
+============ ============ ============== =============== ========== ==================================
 Level        Clock        Port registers Worst skew (ps) Limit (ps) Run
-============ ============ ============== =============== ========== ============================================
+============ ============ ============== =============== ========== ==================================
 ``bpe_lane`` ``clk_core`` 680            19.7            44.4       Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``  ``clk_core`` 244            31.3            44.4       Sign-off of top-eco-1 (5c89015), older build
-``bpe_top``  ``clk_reg``  80             2.3             250        Sign-off of top-eco-1 (5c89015), older build
-============ ============ ============== =============== ========== ============================================
+``bpe_top``  ``clk_core`` 244            16.2            44.4       Sign-off of top-final-5 (9feddaa)
+``bpe_top``  ``clk_reg``  80             2.2             250        Sign-off of top-final-5 (9feddaa)
+============ ============ ============== =============== ========== ==================================
 
 6. Resets
 =========
@@ -582,9 +593,10 @@ in ``func``, high in ``shift``) and are not timed. In ``func`` mode nothing
 is captured from ``scan_in`` and ``scan_out`` carries no data, so their
 paths are false there. The resets are covered in section 6.
 
-In the sign-off of top-eco-1, an older build, every port budget meets its
-setup check in ``func`` mode. Hold in ``shift`` mode misses there at five to
-eight endpoints, the worst of them on paths from ``scan_in`` ports.
+In the sign-off of top-final-5 (9feddaa) every path of the top meets
+setup and hold in both modes at all three corners, so every port budget
+above is met. The worst output paths have +202.4 ps of setup slack
+(``pair_data``, SS, ``func``) and +52.3 ps of hold slack (``reg_rdata``, FF).
 
 8. Scan chains
 ==============
@@ -600,13 +612,11 @@ top regroups its own chains by clock leaf after the tree
 boundary or ends on a synchronizer's first stage, and each holds at most
 400 flops.
 
-The chains by port are given below. The flops a chain are those that the
-stitch after global placement reported in lane-route-5 and the regrouping
-after the tree reported in top-route-7. The chains that do not invert are
-those of the scan flush of an older build (``make scan-sim-final``,
-lane-eco-2 with top-eco-1), which returned every chain's stream over 600
-shift cycles. The lane has been placed and stitched again since, and the
-flush has not run on the tenth pass.
+The chains by port are given below, as ``make scan-sim-final`` (commit
+9feddaa) reports them on the final databases of top-final-5 and
+lane-final-3. Its flush returned every chain's stream over 600 shift
+cycles with no failure, and ``make targets`` counts the same number of
+flops in each chain on the same databases. A chain that inverts returns its stream inverted.
 
 .. list-table::
    :header-rows: 1
@@ -616,32 +626,33 @@ flush has not run on the tenth pass.
      - Clock
      - Chains
      - Flops a chain
-     - Chains that do not invert
+     - Chains that invert
    * - ``[20l+19:20l]``, l = 0 to 3
      - ``u_lane<l>``, lane chains 0 to 19
      - ``clk_core``
      - 80
      - 349 to 351
-     - Lane chains 3, 10, 16 and 19 (older build)
+     - Lane chains 2, 7, 12, 17 and 19
    * - ``[107:80]``
      - ``bpe_top``
      - ``clk_core``
      - 28
      - 347 to 350
-     - 81, 84, 87, 90, 91, 93, 97, 100, 103, 106 (older build)
+     - All but 81, 84, 87, 93, 97, 100, 103 and 106
    * - ``[108]``
      - ``bpe_top``
      - ``clk_reg``
      - 1
      - 84
-     - 108 (older build)
+     - None
 
 The block holds 37,800 scan flops, 6,997 in each lane and 9,812 in the
-top, as the same logs count them on the chains. The sign-off of
-lane-final-3 counts the same 6,997 registers in the lane. In ``shift`` mode ``scan_en`` and ``test_mode`` are
-high and both clocks run at 10 ns, so the tester must drive ``clk_reg`` as
-well as ``clk_core``. The scan order is held in the final netlists only, and
-no scan-order file is written.
+top, as the same checks count them on the chains. The sign-off runs of
+lane-final-3 and top-final-5 count the same 6,997 and 9,812 registers. In
+``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+10 ns, so the tester must drive ``clk_reg`` as well as ``clk_core``. The
+scan order is held in the final netlists only, and no scan-order file is
+written.
 
 9. Frame time
 =============
@@ -663,7 +674,7 @@ are estimates.
    * - Longest frame, testbench
      - 10,047 cycles (estimate)
      - ``test=workload``, seed 1, on the RTL frozen at commit 48b0ef7, in the
-       sign-off runs of lane-final-3 and of top-eco-1 (older build)
+       sign-off runs of lane-final-3 (de7bf9a) and top-final-5 (9feddaa)
    * - The same at 888.89 ps
      - 8.93 us (estimate)
      - Derived from the row above
@@ -695,32 +706,32 @@ and that parameter are changed together.
 10. Open items
 ==============
 
-The design is not signed off as a whole. On the tenth pass the lane reads
-SIGNOFF PASS with 29 checks passed (lane-final-3), on its frozen
-outline (run record Tenth pass). The top was rebuilt from its global
-routes in the eleventh pass, on that lane, and its detailed route left no
-slew miss. It reads SIGNOFF PASS with 29 checks passed (top-final-5, run
-record Eleventh pass), with IR drops of 1.47% (VDD) and 1.39% (VSS). The flat
-timing of the assembled top passes on the eleventh pass's databases at
-every corner and mode (worst setup +2.8 ps, worst hold +2.3 ps;
-Eleventh pass, section 5). No miss is held in the pending list of the
-sign-off configuration.
+The design is not yet signed off. It is signed off when one ``make
+signoff``, run from a clean checkout, rebuilds every level and reads
+SIGNOFF PASS at each with the project's checks passing, and no such run has
+passed yet. The figures of these notes come from databases built stage by
+stage. On them the lane reads SIGNOFF PASS with 29 checks passed
+(lane-final-3, run record Tenth pass), and the top reads SIGNOFF PASS with
+29 checks passed (top-final-5, run record Eleventh pass). The flat timing
+of the assembled top passes at every corner and mode (worst setup +2.8 ps,
+worst hold +2.3 ps), and ``make targets``, ``make scan-sim-final`` and
+``make fourstate`` pass on the same databases (Eleventh pass, section 5).
+No miss is held in the pending list of the sign-off configuration.
 
-The following are not yet available to the cluster.
+The following are open.
 
 * Neither level was built by one commit of the flow from a clean
-  checkout, and the release run will replace the figures above. The
-  lane's stages through its detailed route come from the ninth pass's
-  build with routability-driven placement, which the flow has since
-  turned off.
-* Some figures of sections 4 to 9 still name older runs: the top's IR
-  drop, power, port skew and port-budget text, the flat timing, the
-  target figures and the scan flush. The flat timing, ``make targets``
-  and ``make scan-sim-final`` have since passed on the tenth pass's final
-  databases (Tenth pass, section 8), and the top's sign-off reads IR
-  drops of 1.47% (VDD) and 1.39% (VSS); those sections were not yet
-  brought up to them.
-* The hand-off views of the top, its LEF abstract with the bands open and
-  its Liberty model for the cluster's timing, have not been produced from a
-  final database.
+  checkout. The lane's stages through its detailed route come from the
+  ninth pass's build with routability-driven placement, which the flow
+  has since turned off, and the flow of commit d18b080 builds the top's
+  tree on other views of the lane (section 5.3). The release run will
+  replace the figures above.
+* The lane's full sign-off run predates the testbench of commit bf98374,
+  which holds the workload's frame time within 1% of section 9.
+* The M6 shapes of placed cells and lanes in the bands were last read on
+  the tenth pass's top, top-final-4 (section 3).
+* The hand-off views were written by ``make handoff`` from the final
+  databases of top-final-5 and lane-final-3. Its manifest records commit
+  80656c9 with uncommitted changes in the checkout, so the views are not
+  tied to one commit.
 * No scan-order file is written (section 8).
