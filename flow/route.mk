@@ -62,10 +62,11 @@ lane-route: lane-grt
 # As at the top, eco_swap.tcl first tries threshold-voltage swaps alone on
 # the extraction, and a lane that they bring to closure is passed on
 # without the round's second detailed route. Every path of the lane is
-# held to the floor.
+# held to the floor. A lane that then misses only hold goes to the last
+# fix, which repairs hold on the extraction (ECO_SWAP_HOLD_TO_FIX).
 LANE_ECO_ARGS = ECO_SETUP_MARGIN=15 ECO_HOLD_PARASITICS=global ECO_HOLD_FLOOR=6 \
                 SLEW_SPLIT_LOADS=24 SLEW_SPLIT_FRACTION=0.85 \
-                ECO_SWAP_PASSES=8 ECO_SWAP_HOLD_MARGIN=6
+                ECO_SWAP_PASSES=8 ECO_SWAP_HOLD_MARGIN=6 ECO_SWAP_HOLD_TO_FIX=1
 
 lane-eco: lane-route
 	$(STAGE) $(LANE_RESULTS)/5_4_eco.odb "$(LANE_SETTINGS) $(LANE_ROUTE_THREADS) $(LANE_ECO_ARGS)" $(LANE_ECO_INPUTS) -- \

@@ -152,12 +152,26 @@ for {set pass 1} {$pass <= $passes && ![swap_met $floor $margin]} {incr pass} {
 swap_read_spef $spef
 swap_report after
 
-if {![swap_met $floor $margin]} {
+# Hold left to the last fix
+# On the lane, the round's hold repair on global routes left the routed
+# hold where it was (tenth pass -3.0 to -2.4 ps, twelfth -0.9 to -0.9 ps),
+# and the last fix, which repairs hold on the extraction, closed it. With
+# ECO_SWAP_HOLD_TO_FIX set, a block that misses only hold is passed on to
+# that fix without the round's detailed route.
+set hold_only [expr {[env_var_equals ECO_SWAP_HOLD_TO_FIX 1]
+                     && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0
+                     && [sta::max_slew_violation_count] == 0
+                     && [sta::max_capacitance_violation_count] == 0}]
+if {![swap_met $floor $margin] && !$hold_only} {
     puts "eco_swap: $swaps swaps leave misses, the repair round runs in full"
     exit
 }
 
-puts "eco_swap: met with $swaps swaps, the routed database is passed on"
+if {[swap_met $floor $margin]} {
+    puts "eco_swap: met with $swaps swaps, the routed database is passed on"
+} else {
+    puts "eco_swap: $swaps swaps leave only hold misses, passed on to the last fix"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 file copy -force $spef $::env(RESULTS_DIR)/5_4_eco_after.spef
