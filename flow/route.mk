@@ -146,9 +146,9 @@ lane-images-final: lane-final
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) $(CURDIR)/flow/common/images.tcl
 
 # Cores of each level's sign-off run, with SIGNOFF_ARGS such as --record.
-# The lane's runs while the top routes globally, which keeps two cores
-# busy, and the top's beside the project's checks.
-LANE_SIGNOFF_JOBS = 12
+# The lane's runs beside the top's detailed route, whose 13 threads leave
+# it two cores, and the top's beside the project's checks.
+LANE_SIGNOFF_JOBS = 2
 TOP_SIGNOFF_JOBS  = 11
 SIGNOFF_ARGS     ?=
 
@@ -251,8 +251,8 @@ top-grt: top-grt-route lane-views-route
 	           && $(TOP_LAYOUT_ORFS) $(TOP_ROUTE_VIEWS) run RUN_SCRIPT=$(TOP_FLOW)/grt_spef.tcl \
 	                RUN_LOG_NAME_STEM=5_1_grt_spef_final"
 
-# The top's detailed route runs alone, so it takes 14 threads.
-TOP_ROUTE_THREADS = 14
+# The top's detailed route leaves two cores to the lane's sign-off.
+TOP_ROUTE_THREADS = 13
 
 # The lane's detailed routes take up to 19 GB and the top's 28 GB, so the
 # two never run together.
