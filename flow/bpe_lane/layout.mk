@@ -27,3 +27,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/tree_pre.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/tree_post.tcl
 export TREE_SDC_FILE          = $(LANE_FLOW_DIR)/flow.sdc
+
+# Leaves whose registers stand more than 50 um apart, the tree builder's own
+# clustering diameter, are split after the tree (tree_post.tcl).
+export LEAF_SPLIT_SPAN        = 50

@@ -146,6 +146,92 @@ foreach entry $::sram_clock_pins {
               $name [$parent getName] [expr {$distance / double($dbu)}]]
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Leaves spread apart
+# ----------------------------------------------------------------------------
+
+# The tree builder put 28 registers of the lane's scatter clock on one leaf
+# 93 um tall (twelfth pass), and the far ones saw 79 ps of clock slew at TT
+# against 60. Where a leaf's loads stand more than LEAF_SPLIT_SPAN um apart
+# along its longer side, those beyond the widest gap take a copy of the
+# leaf buffer, fed from its input and placed at their centre, so that they
+# stay at the depth of the other leaves. Nets that drive buffers are the
+# tree's trunk and are left alone; the tree's dummy loads drive nothing.
+if {[env_var_exists_and_non_empty LEAF_SPLIT_SPAN]} {
+    set span_limit [expr {$::env(LEAF_SPLIT_SPAN) * $dbu}]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set load_output [[$iterm getInst] findITerm Y]
+            if {$load_output ne "NULL" && [$load_output getNet] ne "NULL"} {
+                set loads {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend loads [list $iterm $x $y]
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+        set source [$driver getInst]
+        if {![string match BUF* [[$source getMaster] getName]]} continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        if {max($width, $height) <= $span_limit} continue
+
+        set loads [lsort -integer -index $axis $loads]
+        set cut 1
+        set widest -1
+        for {set index 1} {$index < [llength $loads]} {incr index} {
+            set gap [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+        lassign [$source getLocation] sx sy
+        set low  [lrange $loads 0 [expr {$cut - 1}]]
+        set high [lrange $loads $cut end]
+        set source_position [expr {$axis == 1 ? $sx : $sy}]
+        set low_mean  [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]]] / [llength $low]}]
+        set high_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]]] / [llength $high]}]
+        set far [expr {abs($high_mean - $source_position) > abs($low_mean - $source_position) ? $high : $low}]
+
+        set input [[$source findITerm A] getNet]
+        set name [$source getName]
+        lassign [clock_buffer $block [$source getMaster] "${name}_split" "[$net getName]_split" $input] copy copy_net
+        set cx 0
+        set cy 0
+        foreach load $far {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $copy_net
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        $copy setLocation [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        incr split
+        puts [format "tree_post: %s spans %.1f um, %d of its %d loads moved to %s" [$net getName] \
+                  [expr {max($width, $height) / double($dbu)}] [llength $far] [llength $loads] [$copy getName]]
+    }
+    puts "tree_post: $split leaves split"
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
