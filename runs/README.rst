@@ -756,6 +756,70 @@ and lanes included, and utilization is taken over the core.
      - 184,982
      - 59.3%
 
+   * - lane-route-6
+     - e3d74d0
+     - bpe_lane
+     - ``make signoff`` from a clean checkout (Twelfth pass): synthesis
+       through detailed route (42 min, 14 threads), 48 crowded nets split
+       at global route (121 buffers); extracted, no slew pin
+     - +6.9
+     - n/a
+     - -0.9
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - lane-eco-6
+     - e3d74d0
+     - bpe_lane
+     - Repair round of lane-route-6: 30 hold swaps (+2.9 ps, short of the
+       6 ps floor), then the full round (43 min); extracted
+     - +16.1
+     - n/a
+     - -0.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-fix-5
+     - e3d74d0
+     - bpe_lane
+     - Last fix of lane-eco-6: hold repaired on the extraction, full
+       detailed route (42 min); extracted, no slew pin
+     - +23.7
+     - n/a
+     - +3.1
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-final-4
+     - e3d74d0
+     - bpe_lane
+     - Final stage of lane-fix-5 and full sign-off (24 min, 12 cores):
+       SIGNOFF FAIL, 28 passed, clocks failed on clock-pin slew (75.4 ps
+       at TT against 60 on two pins of one leaf)
+     - +23.7
+     - 0
+     - +3.1
+     - n/a
+     - 0
+     - 21,019
+     - 51.9%
+   * - top-grt-15
+     - e3d74d0
+     - bpe_top
+     - Same run: tree on the tree-stage views of lane-route-6 (13 min),
+       first global route 33.5 min (20 overflow rounds), three rounds on
+       the route views (27 min); final global routes, 54 slew pins
+     - -24.4
+     - n/a
+     - -67.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+
 2. Records
 ==========
 
@@ -821,6 +885,11 @@ The runs that decided something have a record of their own.
      - The top rebuilt from its global routes with its slew nets
        buffered beside their drivers, its repair round closed by swaps,
        and two trials for run time
+   * - ``twelfth_pass.rst``
+     - The release path (the top's tree on the lane's tree-stage views,
+       crowded lane nets split at global route, swaps before a second
+       lane route), the first ``make signoff`` from a clean checkout, and
+       the fixes it called for
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

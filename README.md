@@ -46,9 +46,14 @@ with its run.
   misses slew beside its driver (commit 25263cf). On the rebuilt top the
   detailed route left no slew miss, and threshold-voltage swaps alone
   closed its repair round, without a second detailed route.
-- A `make signoff` from a clean checkout has not run. By the stage times
-  of these passes it takes about 6.3 to 6.6 hours, against the 6 asked
-  (Eleventh pass, section 6).
+- A first `make signoff` ran in the twelfth pass from a clean clone of
+  commit e3d74d0 (run record Twelfth pass). It built the lane from
+  synthesis to the end of its sign-off in 3 h 13 min: SIGNOFF FAIL, 28 passed,
+  failed clocks on two clock pins at 75.4 ps against 60 (TT), on a tree
+  leaf that the tree builder spread over 93 um; setup +23.7 ps and hold
+  +3.1 ps. The top reached its detailed route; the session ended before
+  its sign-off. Commits d494cf7, 0ef8fb9 and 4b61b6d change the flow from
+  what that run found; none of them has run through a full build yet.
 
 The RTL is frozen at commit 48b0ef7. The figures of this README are
 those of the lane of the tenth pass (recorded in commit 89d07d5) and of
@@ -72,11 +77,16 @@ freeze.
 
 Open (each sign-off miss has a row in `signoff/pending` with its figure):
 
-- Neither level has been built by one commit of the flow from a clean
-  checkout. The lane is the tenth pass's build, placed with the ninth
-  pass's settings, and the top the eleventh pass's on it. `make signoff`
-  has not run, and by the stage times of these passes it takes about
-  6.3 to 6.6 hours against the 6 asked (Eleventh pass, section 6).
+- Neither level has been signed off from one commit of the flow in a
+  clean run. The signed-off lane is the tenth pass's build, placed with
+  the ninth pass's settings, and the top the eleventh pass's on it. The
+  first `make signoff` from a clean checkout (twelfth pass) failed the
+  lane's clocks check and was stopped with the session in the top's
+  detailed route. By its stage times and the fixes since, a release run
+  takes about 5.3 to 5.6 hours if the top's swaps close its repair round
+  (Twelfth pass, section 4); that has not been shown in one run.
+- The lane's hold in that run, +3.1 ps, meets its sign-off but not the
+  6 ps floor kept for flat timing.
 - The lane's full sign-off run (lane-final-3) predates the bench of
   commit bf98374; the lane's bench and mutant checks pass on that bench
   in runs of their own (`runs/bench_mutants.rst`, section 9).
@@ -87,11 +97,14 @@ Open (each sign-off miss has a row in `signoff/pending` with its figure):
   That check holds one run, and no document bounds the delay that the
   mutant adds to a query group (`runs/bench_mutants.rst`, sections 7
   and 9).
-- Integration notes: the top's figures of sections 4 to 9 name the tenth
-  pass or older runs, among them its power, port skew and clock
-  arrival, the flat timing and the target figures, and were not brought
-  to the eleventh pass (`doc/integration.rst`, section 10).
-- The hand-off views were not rebuilt from these databases.
+- Integration notes: brought to the eleventh pass (top-final-5 on
+  lane-final-3); the M6 band check of section 3 still names the tenth
+  pass. The lanes' port registers meet their slice within 30 ps at SS,
+  where the limit is judged; u_lane1 reads -32.5 ps at TT and -37.4 ps at
+  FF.
+- `make handoff` ran on the eleventh pass's databases and passed (26
+  files), but its manifest records commit 80656c9 with uncommitted
+  changes, so it is not tied to one commit.
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -138,13 +151,16 @@ level, and the four-state simulation.
 
 rebuilds both levels to GDS from a clean checkout, runs `signoff run` at
 each level, then the scan flush of the final databases, the four-state
-simulation, the target checks and the flat timing. It runs in two
-phases with `make -k -j 3`: the lane's flow and sign-off beside the top's
-flow, then the top's sign-off beside the project checks. Every step runs
-even when another one fails, and the target fails if any did. By the
-stage times of the tenth pass it takes about 6.1 hours when the top's
-threshold-voltage swaps close its repair round and about 7.9 when the round
-routes again (Tenth pass, section 7).
+simulation, the flat timing and the target checks. It runs in three
+phases: with `make -k -j 3`, the lane's flow and sign-off beside the
+top's flow, then the top's sign-off beside the project checks; then the
+target checks, which read both sign-off reports. The top's tree starts
+on the lane's tree-stage views while the lane routes, and its
+global-route rounds read the routed lane's views. Every step runs even
+when another one fails, and the target fails if any did. `SIGNOFF_ARGS`
+passes options such as `--record` to both sign-off runs. By the stage
+times of the twelfth pass it takes about 5.3 to 5.6 hours when the top's
+threshold-voltage swaps close its repair round (Twelfth pass, section 4).
 
 Other targets:
 
