@@ -239,7 +239,23 @@ on the eleventh pass's database gave setup -26.2 ps, hold -82.4 ps and
 the measure; the extraction after the detailed route decides.
 
 The top's detailed route started at 08:19 on 14 threads, beside the
-lane's sign-off on 12 cores.
+lane's sign-off on 12 cores for its first 33 minutes, and ended at 09:59
+with no violation (100 min, 27.3 GB). Its extraction read setup -46.9 ps
+and hold -5.2 ps with no slew pin, and 81 threshold-voltage swaps closed
+the repair round without a second detailed route:
+
+.. code-block:: text
+
+   eco_swap: before    setup    -46.9 ps  hold     -5.2 ps  boundary hold     19.8 ps  slew 0  cap 0
+   eco_swap: pass 1    setup     -9.7 ps  hold     -3.7 ps  boundary hold     19.8 ps  slew 0  cap 0
+   eco_swap: pass 2    setup      2.1 ps  hold     -1.2 ps  boundary hold     19.8 ps  slew 0  cap 0
+   eco_swap: pass 3    setup      2.1 ps  hold      1.2 ps  boundary hold     19.8 ps  slew 0  cap 0
+   eco_swap: met with 81 swaps, the routed database is passed on
+
+The slew pins of the last global-route estimate did not come back in the
+detailed route. The final stage, without the flow's own drop analysis,
+took 2.5 minutes (10:06 to 10:08, GDS included), and the top's sign-off
+started at 10:09 beside the project checks.
 
 4. Run time
 ===========
@@ -248,8 +264,8 @@ With the lane's full repair round passed over (commit d494cf7), the
 lane's last fix would have ended near 07:37 and its final views near
 07:46, when the top's rounds ended, so the top's detailed route would not
 have waited. By this run's times a release run then comes to about 2 h 7
-min to the top's detailed route, about 100 to 110 min for that route on
-13 threads, 12 min for the repair round by swaps and the final stage
-(the final stage now skips the flow's own drop analysis), and 75 to 80
-min for the top's sign-off and the checks beside it: 5.3 to 5.6 hours. A
-repair round that has to route the top again adds about 110 minutes.
+min to the top's detailed route, 100 to 110 min for that route on 13
+threads (100 on 14 here), 9 min for the repair round by swaps and the
+final stage (5 and 2.5 here), and 75 to 80 min for the top's sign-off
+and the checks beside it: 5.3 to 5.6 hours. A repair round that has to
+route the top again adds about 110 minutes.
