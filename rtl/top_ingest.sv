@@ -41,6 +41,8 @@ module top_ingest (
     logic         in_frame;
     logic         in_frame_next;
     logic         opening_ready;
+    logic         body_ready_q;
+    logic         opening_ready_q;
     logic         closed;
     logic         closed_next;
     logic [3:0]   startup;
@@ -71,7 +73,11 @@ module top_ingest (
     // ------------------------------------------------------------------------
 
     // The opening condition has its own register, so body_valid meets one
-    // gate on its way to the frame logic.
+    // gate on its way to the frame logic. Both registers are qualified by the
+    // synchronized reset, so that no body is taken and no frame opens at the
+    // edge at which rst_n clears the ingest registers.
+    assign body_ready    = body_ready_q && rst_n;
+    assign opening_ready = opening_ready_q && rst_n;
     assign transfer      = body_valid && body_ready;
     assign frame_opening = body_valid && opening_ready;
     assign in_frame_next = (in_frame || transfer) && !(transfer && body_last);
@@ -89,15 +95,15 @@ module top_ingest (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            in_frame      <= 1'b0;
-            closed        <= 1'b0;
-            body_ready    <= 1'b0;
-            opening_ready <= 1'b0;
+            in_frame        <= 1'b0;
+            closed          <= 1'b0;
+            body_ready_q    <= 1'b0;
+            opening_ready_q <= 1'b0;
         end else begin
-            in_frame      <= in_frame_next;
-            closed        <= closed_next;
-            body_ready    <= !closed_next && (startup == 4'd8);
-            opening_ready <= !closed_next && (startup == 4'd8) && !in_frame_next;
+            in_frame        <= in_frame_next;
+            closed          <= closed_next;
+            body_ready_q    <= !closed_next && (startup == 4'd8);
+            opening_ready_q <= !closed_next && (startup == 4'd8) && !in_frame_next;
         end
     end
 

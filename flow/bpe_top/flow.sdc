@@ -8,7 +8,10 @@ source $::env(TOP_FLOW_DIR)/func.sdc
 # left free here: the chains then get hold repair at the functional clock.
 unset_case_analysis [get_ports scan_en]
 
-# Scan enable changes only in scan shift, at 10 ns with a 2.5 ns budget,
-# which shift.sdc times. Against the functional period its tree to every
-# scan flop would look late, so its setup is not checked here.
+# The scan enable is timed in no sign-off mode: func.sdc holds it at 0 and
+# shift.sdc at 1, and no mode gives it an input delay, so its tree to the
+# scan flops' SE pins and the clock gates' test enables is checked for
+# neither setup nor hold, a listed miss (integration notes, section Scan
+# chains). It changes only in scan test, never at the functional clock, so
+# its setup against the functional period is no requirement here either.
 set_false_path -setup -from [get_ports scan_en]
