@@ -31,7 +31,8 @@ Port               Dir   Width  Clock     Function
 ``reg_write``      in    1      clk_reg   1 for a write, 0 for a read
 ``reg_addr``       in    12     clk_reg   Byte address, bits [1:0] ignored
 ``reg_wdata``      in    32     clk_reg   Write data
-``reg_rdata``      out   32     clk_reg   Read data, valid while ``reg_ack`` is high
+``reg_rdata``      out   32     clk_reg   Read data of a read, valid while ``reg_ack``
+                                          is high. Free on a write.
 ``scan_en``        in    1      .         Scan shift enable
 ``test_mode``      in    1      .         Test mode, 0 in functional use
 ``scan_in``        in    109    .         Scan chain inputs
@@ -46,8 +47,10 @@ chain ``[108]`` is its ``clk_reg`` chain. Each chain holds at most 400 flops.
 ==============
 
 A transfer takes place in each cycle in which ``body_valid`` and
-``body_ready`` are both high. ``body_data`` holds one body in the layout of
-the table below. Coordinates are unsigned 16-bit fixed point.
+``body_ready`` are both high. ``body_valid`` may fall, and ``body_data`` and
+``body_last`` may change, while ``body_ready`` is low. ``body_data`` holds
+one body in the layout of the table below. Coordinates are unsigned 16-bit
+fixed point.
 
 =========== ===== =================================================
 Bits        Name  Meaning
@@ -63,6 +66,8 @@ Bits        Name  Meaning
 [116]       stat  Static body
 [127:117]   .     Ignored
 =========== ===== =================================================
+
+Each minimum must not exceed its maximum.
 
 A frame is the sequence of bodies up to and including the one with
 ``body_last`` high. The first 2,048 bodies of a frame are processed, in
@@ -114,19 +119,20 @@ with itself, and bodies past the first 2,048 of a frame take no part.
 The last beat of each frame is the summary beat, with bit 63 high. It
 follows every pair beat of the frame.
 
-=========== ============ ============================================
+=========== ============ ============================================================
 Bits        Name         Meaning
-=========== ============ ============================================
+=========== ============ ============================================================
 [23:0]      pairs        Pair beats sent in the frame
 [35:24]     bodies       Bodies processed (at most 2,048)
 [36]        dropped      At least one body of the frame was dropped
-[37]        oversize     At least one box extent exceeded the cell size
+[37]        oversize     At least one processed body's extent exceeded the cell size
 [62:38]     .            Zero
 [63]        summary      1
-=========== ============ ============================================
+=========== ============ ============================================================
 
-``pair_valid`` is low from the second rising edge after ``rst_core_n`` is
-sampled low until the frame after the reset has pairs to send.
+``pair_valid`` is low at every rising edge from the third after
+``rst_core_n`` is sampled low until the frame after the reset has pairs to
+send.
 
 4. Register port
 ================
@@ -138,8 +144,13 @@ high. The host then lowers ``reg_req``, and ``reg_ack`` falls after it. A new
 request may be raised once ``reg_ack`` is low.
 
 Every register is in the ``clk_core`` domain, so an access completes only
-while the core runs. The round trip takes about 4 ``clk_reg`` cycles plus 4
-``clk_core`` cycles.
+while the core runs. While the core runs, ``reg_ack`` rises at most 5
+``clk_reg`` cycles plus 5 ``clk_core`` cycles after the first ``clk_reg``
+edge that samples ``reg_req`` high, and falls at the first ``clk_reg`` edge
+that samples ``reg_req`` low.
+
+``clk_reg`` may stop at any time outside a register reset. An access in
+progress then completes once it runs again.
 
 5. Registers
 ============
@@ -166,8 +177,13 @@ Address Name         Type Reset        Contents
 ``CYCLES`` counts from the cycle of the frame's first body transfer to the
 cycle of its summary beat transfer, both included. ``OVERSIZE`` counts the
 processed bodies whose extent on some axis exceeds ``2^cell_shift``.
+``FRAMES``, ``BODIES``, ``PAIRS`` and ``CYCLES`` take a frame's figures at
+the first ``clk_core`` edge after its summary beat transfer. ``DROPPED`` and
+``OVERSIZE`` count each body by the third edge after its transfer.
 
-The phase codes of ``STATUS`` are listed below.
+Bit 3 of ``STATUS`` is set from a frame's first body transfer to its summary
+beat transfer, exactly while the phase is not idle. The phase codes are
+listed below.
 
 ==== ========
 Code Phase
@@ -211,8 +227,10 @@ Core reset during a register access   An access that the core finished before th
                                       took effect is acknowledged, possibly during the reset,
                                       and is not repeated. Any other pending access waits
                                       and completes once after the reset.
-Register reset during a pending       ``reg_ack`` stays low during the reset. Once the core
-access                                side is idle, a high ``reg_req`` is taken as a new
+Register reset during a pending       ``reg_ack`` is as given for ``rst_reg_n`` in section 7.
+access                                The host may lower ``reg_req`` as the reset starts, and
+                                      the access then runs once or not at all. A ``reg_req``
+                                      still high once the core side is idle is taken as a new
                                       request, so an interrupted access may run twice. Every
                                       register access is idempotent.
 Register reset after ``reg_ack``      The host must lower ``reg_req`` before the reset ends.
@@ -237,7 +255,10 @@ Reset           Minimum length    What it clears
 ``rst_core_n``  16 clk_core       Every core register, the lanes and the frame in flight.
                 cycles            ``body_ready`` and ``pair_valid`` are low.
 ``rst_reg_n``   8 clk_reg cycles  The register front end and the core half of the
-                                  crossing. ``reg_ack`` is low.
+                                  crossing. ``reg_ack`` is low at every ``clk_reg`` edge
+                                  from the third after ``rst_reg_n`` is sampled low until
+                                  a request after the reset completes, and before that it
+                                  may still rise for an access that the core has finished.
 =============== ================= =======================================================
 
 The core reset is synchronized in the top (two stages), registered at the

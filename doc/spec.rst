@@ -262,11 +262,11 @@ the sort. ``lane_query`` is gated outside the query.
 
 One lane constraint set serves all four instances. Every lane port is
 registered on both sides, so a boundary path runs from a register in one
-level to a register in the other. Each lane input is given 60% of the
-period to arrive (533 ps after the clock edge), which leaves the lane
-355 ps for its input wire and setup. Each lane output must leave within
-355 ps, so its output delay is 533 ps too. The top's side of each path has
-the same split, so the budgets of the two levels add up to one period.
+level to a register in the other. Each port group has a latest and an
+earliest time that the top takes outside the lane, counted from the mean
+clock arrival at the lane's registers. These budgets come from the flat
+timing of the assembled top and are given in the lane budget record (Lane
+port budgets, section 1).
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold in every mode.
 Derates are 5% on cells and nets and 10% on the SRAMs, which have only a
