@@ -133,13 +133,16 @@ flat-timing:
 # a missing lane SPEF, a lane SPEF cut after its first net, the box store's
 # SRAM view left out, one lane whose pins are all left open in the top's
 # netlist, one lane whose clock enters 400 ps late, one lane whose slice is
-# renamed in the top's netlist, and the register port's flops with their
-# clock pins held at 0. The late lane's slice registers must come out at
-# least 100 ps ahead of its port registers, so that a lane that already
-# misses the limit is not taken for the fault.
+# renamed in the top's netlist, the register port's flops with their
+# clock pins held at 0, and a lane SPEF in which one output port's net has
+# a thousand times its capacitance. The late lane's slice registers must
+# come out at least 100 ps ahead of its port registers, so that a lane that
+# already misses the limit is not taken for the fault. The slow net must
+# fail on negative slack and on nothing else.
 FLAT_FAULT       = $(FLAT_WORK)/fault
 FLAT_FAULT_LANE  = u_lane3
 FLAT_FAULT_SLICE = u_xbar.u_slice$(FLAT_FAULT_LANE:u_lane%=%)
+FLAT_FAULT_NET   = fetch_req_valid
 
 # $(call flat_expect,CASE,MESSAGE,SETTINGS)
 define flat_expect
@@ -164,6 +167,8 @@ flat-timing-fault:
 	{ cat $(TOP_FLOW)/func.sdc; \
 	  echo 'set_case_analysis 0 [get_pins -of_objects [get_cells u_reg_port.*] -filter "is_register_clock == 1"]'; \
 	} > $(FLAT_FAULT)/stopped_clock.sdc
+	awk -v NET=$(FLAT_FAULT_NET) -v FACTOR=1000 -f $(CURDIR)/tests/flat/scale_net.awk \
+	  $(LANE_SPEF_slow) $(LANE_SPEF_slow) > $(FLAT_FAULT)/slow_net.spef
 	@status=0; \
 	$(call flat_expect,missing_spef,flat: missing input .*missing.spef, \
 	  FLAT_PARASITICS=extracted FLAT_LANE_SPEF=$(FLAT_FAULT)/missing.spef); \
@@ -179,6 +184,11 @@ flat-timing-fault:
 	  FLAT_PARASITICS=none FLAT_TOP_NETLIST=$(FLAT_FAULT)/no_slice.v); \
 	$(call flat_expect,stopped_clock,[0-9]* registers without a clock arrival, \
 	  FLAT_PARASITICS=none FLAT_SDC=$(FLAT_FAULT)/stopped_clock.sdc); \
+	$(call flat_expect,slow_net,u_lane0 out setup slack -[0-9], \
+	  FLAT_PARASITICS=extracted FLAT_LANE_SPEF=$(FLAT_FAULT)/slow_net.spef); \
+	if grep "^flat: FAIL" $(FLAT_FAULT)/slow_net/slow_func.log | grep -v " slack -[0-9]"; then \
+	  echo "flat-timing-fault: slow_net failed on more than slack"; status=1; \
+	fi; \
 	exit $$status
 
 # ============================================================================

@@ -597,6 +597,22 @@ if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] lane port or slice registers without a $meet_clock arrival"
 }
 set failures [concat $failures $meet_failures $port_failures]
+
+# Negative slack of a part or a lane port group
+foreach row $rows {
+    lassign $row part paths check path
+    if {$path eq ""} continue
+    lassign $path slack start end
+    if {$slack < 0} {
+        lappend failures [format "%s %s %s slack %.1f ps, %s -> %s" $part $paths $check $slack $start $end]
+    }
+}
+foreach row $port_rows {
+    lassign $row lane group check slack count
+    if {$slack ne "" && $slack < 0} {
+        lappend failures [format "%s port group %s %s slack %.1f ps" $lane $group $check $slack]
+    }
+}
 if {[llength $failures]} {
     foreach failure $failures {
         puts "flat: FAIL $corner $mode: $failure"

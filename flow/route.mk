@@ -305,3 +305,25 @@ top-images-final: top-final
 
 top-signoff: top-final lane-views-final
 	signoff run signoff/bpe_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Delay of the scan enable's tree from its port at each level, at the slow
+# and fast corners, for the integration notes. No sign-off mode times it.
+SCAN_ENABLE_OUT = $(CURDIR)/build/scan_enable
+
+.PHONY: scan-enable
+scan-enable: lane-final top-final
+	mkdir -p $(SCAN_ENABLE_OUT)
+	rm -f $(SCAN_ENABLE_OUT)/*.txt
+	for view in WC:slow BC:fast; do \
+	  $(LANE_ORFS) CORNER=$${view%%:*} run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl \
+	    RUN_LOG_NAME_STEM=scan_enable_$${view##*:} SCAN_DB=$(LANE_RESULTS)/6_final.odb \
+	    SCAN_SPEF=$(LANE_RESULTS)/6_final.spef SCAN_SDC=$(LANE_FLOW)/shift.sdc \
+	    SCAN_REPORT=$(SCAN_ENABLE_OUT)/bpe_lane_$${view##*:}.txt || exit 1; \
+	  $(TOP_ORFS) CORNER=$${view%%:*} run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl \
+	    RUN_LOG_NAME_STEM=scan_enable_$${view##*:} SCAN_DB=$(TOP_RESULTS)/6_final.odb \
+	    SCAN_SPEF=$(TOP_RESULTS)/6_final.spef SCAN_SDC=$(TOP_FLOW)/shift.sdc \
+	    SCAN_REPORT=$(SCAN_ENABLE_OUT)/bpe_top_$${view##*:}.txt || exit 1; \
+	done
+	{ head -n 1 $(SCAN_ENABLE_OUT)/bpe_lane_slow.txt; \
+	  for file in $(SCAN_ENABLE_OUT)/*.txt; do tail -n +2 $$file; done; } > $(SCAN_ENABLE_OUT)/summary.txt
+	cat $(SCAN_ENABLE_OUT)/summary.txt
