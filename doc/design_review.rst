@@ -141,8 +141,8 @@ The faults found in the contract are listed below.
    * - D3
      - A body can be accepted in the two cycles after ``rst_core_n`` is sampled low, and a lane command sent as the top leaves reset reaches a lane still in reset
      - Minor
-     - Port behavior is given in edges from the sampled reset, and ``body_ready`` stays low until the lanes have left reset
-     - ``+test=core_reset``
+     - Port behavior is given in edges from the sampled reset. ``body_ready`` is the ingest register's value qualified by the synchronized core reset, so it is low at every edge from the second after ``rst_core_n`` is sampled low, where the ingest logic is cleared, through the tenth after it is sampled high, once the lanes have left reset
+     - The bench's body stream check in every run, and ``+test=core_reset``, which offers a body at every edge from the reset's first through its third, at seven offsets of the frame, with the source out of reset
    * - D4
      - A core reset alone from a random start completes a stale register write
      - Minor

@@ -76,10 +76,13 @@ frame are accepted at full rate, dropped and counted in ``DROPPED``.
 
 ``body_ready`` is high while the engine is idle or ingesting. It falls in
 the cycle after the transfer with ``body_last`` high and stays low until the
-cycle after the frame's summary beat has been transferred. It is low from
-the second rising edge after ``rst_core_n`` is sampled low until the tenth
-rising edge after it is sampled high, so the lanes have left reset before
-the first command of a frame reaches them.
+cycle after the frame's summary beat has been transferred. ``body_ready``
+is low at every rising edge from the second after ``rst_core_n`` is sampled
+low through the tenth after it is sampled high, so no body is taken at an
+edge at which the ingest logic is in reset, and the lanes have left reset
+before the first command of a frame reaches them. A body transferred at
+either of the first two edges of a core reset joins the frame that the
+reset abandons.
 
 3. Pair stream
 ==============
@@ -253,7 +256,8 @@ cleared by the synchronized register reset and not by the core reset.
 Reset           Minimum length    What it clears
 =============== ================= =======================================================
 ``rst_core_n``  16 clk_core       Every core register, the lanes and the frame in flight.
-                cycles            ``body_ready`` and ``pair_valid`` are low.
+                cycles            ``body_ready`` and ``pair_valid`` are low at the edges
+                                  given in sections 2 and 3.
 ``rst_reg_n``   8 clk_reg cycles  The register front end and the core half of the
                                   crossing. ``reg_ack`` is low at every ``clk_reg`` edge
                                   from the third after ``rst_reg_n`` is sampled low until

@@ -47,10 +47,13 @@ localparam real         SAMPLE_LEAD_NS    = 0.05;
 localparam real         DRIVE_LAG_NS      = 0.1;
 
 // A reset pin reaches the outputs through two synchronizer stages and the
-// output register, so outputs are judged from the fourth edge of a reset on.
-// The interface gives no bound on body_ready rising after a core reset, so
-// READY_SETTLE cycles are allowed.
+// output register, so pair_valid and reg_ack are judged from the fourth edge
+// of a reset on. body_ready is low from the second edge after rst_core_n is
+// sampled low, where the ingest logic is cleared, through the tenth edge
+// after it is sampled high. Tests start READY_SETTLE cycles after power-up.
 localparam int          RESET_LAG         = 3;
+localparam int          INGEST_LAG        = 2;
+localparam int          READY_RELEASE     = 10;
 localparam int          READY_SETTLE      = 12;
 localparam int          REG_TIMEOUT       = 400;
 localparam int          FRAME_TIMEOUT     = 60000;
@@ -437,6 +440,10 @@ int           body_gap_percent = 0;
 // No body is offered for a transfer before this core edge
 int           body_release_edge = 0;
 
+// The source keeps offering through the next core reset until it sees
+// body_ready low, and then drops the rest of its queue.
+bit           offer_through_reset = 1'b0;
+
 // ============================================================================
 // Pair stream readiness
 // ============================================================================
@@ -819,14 +826,20 @@ int           core_assert_edge   = 1;
 int           core_release_edge  = -1;
 real          core_fall_time     = 0.0;
 real          core_edge_time     = 0.0;
-bit           ready_settling     = 1'b0;
 bit           hold_pending       = 1'b0;
 logic [63:0]  hold_data          = '0;
+
+// Bodies at the first edges of a core reset, and body_ready around it
+int           reset_bodies       = 0;
+int           reset_offer_mask   = 0;
+int           ready_low_first    = -1;
+int           ready_high_first   = -1;
 
 // Sample just before a rising edge: what the design sees at that edge
 function automatic void core_sample();
     bit unjudged;
     bit must_be_low;
+    bit ready_low;
     bit body_transfer;
     bit pair_transfer;
 
@@ -840,13 +853,52 @@ function automatic void core_sample();
         abandon_frame();
         reset_model();
         hold_pending     = 1'b0;
-        ready_settling   = 1'b0;
+        reset_offer_mask = 0;
+        ready_low_first  = -1;
     end
     if (rst_core_n && !prev_rst_core) begin
         core_release_edge = core_edge;
-        ready_settling    = 1'b1;
+        ready_high_first  = -1;
     end
     prev_rst_core = rst_core_n;
+
+    // Body stream through a core reset and its startup
+    ready_low = (!rst_core_n && core_edge >= core_assert_edge + INGEST_LAG) ||
+                (rst_core_n && core_edge <= core_release_edge + READY_RELEASE);
+    if (!rst_core_n) begin
+        if (body_valid && core_edge < core_assert_edge + RESET_LAG)
+            reset_offer_mask = reset_offer_mask | (1 << (core_edge - core_assert_edge));
+        if (ready_low_first < 0 && body_ready === 1'b0)
+            ready_low_first = core_edge - core_assert_edge;
+    end else if (ready_high_first < 0 && body_ready === 1'b1) begin
+        ready_high_first = core_edge - core_release_edge;
+    end
+
+    if (ready_low && body_ready !== 1'b0) begin
+        if (!rst_core_n && body_valid)
+            fail($sformatf("body taken at edge %0d after rst_core_n is sampled low (edge %0d), %s",
+                           core_edge - core_assert_edge, core_edge, "where the ingest logic is in reset"));
+        else if (!rst_core_n)
+            fail($sformatf("body_ready is %b at edge %0d after rst_core_n is sampled low (edge %0d), %s",
+                           body_ready, core_edge - core_assert_edge, core_edge, "where the ingest logic is in reset"));
+        else
+            fail($sformatf("body_ready is %b at edge %0d after rst_core_n is sampled high (edge %0d), %s %0d",
+                           body_ready, core_edge - core_release_edge, core_edge, "before the startup ends at edge",
+                           READY_RELEASE));
+    end
+
+    // Bodies taken at the first two edges join the abandoned frame
+    if (!rst_core_n && body_valid && body_ready === 1'b1) begin
+        void'(body_queue.pop_front());
+        offer_active = 1'b0;
+        if (!ready_low)
+            reset_bodies = reset_bodies + 1;
+    end
+    if (!rst_core_n && offer_through_reset && body_ready !== 1'b1) begin
+        body_queue.delete();
+        offer_active        = 1'b0;
+        offer_through_reset = 1'b0;
+    end
 
     unjudged    = !rst_core_n && core_edge < core_assert_edge + RESET_LAG;
     must_be_low = (!rst_core_n && core_edge >= core_assert_edge + RESET_LAG) ||
@@ -855,8 +907,6 @@ function automatic void core_sample();
         return;
 
     if (must_be_low) begin
-        if (body_ready !== 1'b0)
-            fail($sformatf("body_ready is %b during the core reset (edge %0d)", body_ready, core_edge));
         if (pair_valid !== 1'b0)
             fail($sformatf("pair_valid is %b during the core reset (edge %0d)", pair_valid, core_edge));
         hold_pending = 1'b0;
@@ -867,13 +917,7 @@ function automatic void core_sample();
         fail("body_ready or pair_valid unknown after reset");
 
     // body_ready rule
-    if (ready_settling) begin
-        if (body_ready)
-            ready_settling = 1'b0;
-        else if (core_edge > core_release_edge + READY_SETTLE)
-            fail($sformatf("body_ready still low %0d cycles after the core reset", READY_SETTLE));
-    end
-    if (!ready_settling) begin
+    if (!ready_low) begin
         if (frame_closed && body_ready)
             fail($sformatf("body_ready high between a frame's last body and its summary beat (edge %0d)", core_edge));
         if (!frame_closed && !body_ready)
@@ -924,8 +968,10 @@ function automatic void core_drive();
     end
     if (core_edge + 1 <= core_reset_until) begin
         if (rst_core_n) begin
-            body_queue.delete();
-            offer_active   = 1'b0;
+            if (!offer_through_reset) begin
+                body_queue.delete();
+                offer_active = 1'b0;
+            end
             core_fall_time = $realtime;
         end
         rst_core_n = 1'b0;
@@ -935,7 +981,7 @@ function automatic void core_drive();
 
     // Body stream
     expand_scenes();
-    if (!rst_core_n) begin
+    if (!rst_core_n && !offer_through_reset) begin
         offer_active = 1'b0;
     end else if (!offer_active && body_queue.size() > 0 && core_edge + 1 >= body_release_edge &&
                  !timing_chance(body_gap_percent)) begin
@@ -2005,9 +2051,48 @@ class Steps;
         check_counters();
     endtask
 
+    // Reset while the source, out of reset, offers a body at every edge. The
+    // frame's first body is offered offset edges after rst_core_n is first
+    // sampled low, so bodies meet the edges before and at the clearing of the
+    // ingest logic, and the frame after the reset shows any that were kept.
+    static task reset_under_bodies(input int offset);
+        int first_edge;
+        int taken;
+        int wanted;
+        body_release_edge = 32'h7FFF_FFFF;
+        scene_workload(400);
+        send_scene();
+        first_edge          = core_edge + 4;
+        body_release_edge   = first_edge;
+        offer_through_reset = 1'b1;
+        while (core_edge < first_edge - offset - 1)
+            @(posedge clk_core);
+        taken = reset_bodies;
+        core_reset(CORE_RESET_MIN);
+        body_release_edge = 0;
+        if (core_assert_edge != first_edge - offset)
+            fatal($sformatf("bench: core reset at offset %0d from the first body, planned %0d",
+                            first_edge - core_assert_edge, offset));
+
+        wanted = 0;
+        for (int edge_index = 0; edge_index < RESET_LAG; edge_index++)
+            if (edge_index >= offset)
+                wanted = wanted | (1 << edge_index);
+        if ((reset_offer_mask & wanted) != wanted)
+            fail($sformatf("bench: bodies offered at the reset's edges 2 to 0 were %b, expected %b",
+                           3'(reset_offer_mask), 3'(wanted)));
+
+        scene_workload(200);
+        run_frame();
+        $display("core reset, first body at edge %0d of it: %0d bodies taken at its first two edges, %s %0d %s %0d %s",
+                 offset, reset_bodies - taken, "body_ready low from edge", ready_low_first,
+                 "after rst_core_n is sampled low through edge", ready_high_first - 1, "after it is sampled high");
+    endtask
+
     static task test_core_reset();
         bit reached;
         int phases [3] = '{2, 3, 4};
+        int offsets [7] = '{-200, -3, -2, -1, 0, 1, 2};
         wait_startup();
         pair_ready_mode = READY_ALWAYS;
 
@@ -2045,6 +2130,10 @@ class Steps;
         pair_ready_mode = READY_RANDOM;
         pair_ready_percent = 60;
         reset_then_frame(CORE_RESET_START, 800);
+
+        // While bodies are offered at every edge
+        foreach (offsets[k])
+            reset_under_bodies(offsets[k]);
 
         // Reset while idle
         reset_then_frame(CORE_RESET_MIN, 200);
