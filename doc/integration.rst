@@ -589,7 +589,9 @@ integrator across the cluster. The top was closed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output in both
 modes, so the cluster's drivers must be at least that strong and its loads
 no larger. ``scan_en`` and ``test_mode`` are held constant in each mode (low
-in ``func``, high in ``shift``) and are not timed. In ``func`` mode nothing
+in ``func``, high in ``shift``), so neither is timed in any mode. The scan
+enable's tree to the SE pins and the clock gates' test enables is an open
+item, and its delay is given in section 8. In ``func`` mode nothing
 is captured from ``scan_in`` and ``scan_out`` carries no data, so their
 paths are false there. The resets are covered in section 6.
 
@@ -653,6 +655,53 @@ lane-final-3 and top-final-5 count the same 6,997 and 9,812 registers. In
 10 ns, so the tester must drive ``clk_reg`` as well as ``clk_core``. The
 scan order is held in the final netlists only, and no scan-order file is
 written.
+
+No sign-off mode times ``scan_en``, so the tester must allow for its tree.
+Its delay from the top's port is given below, from ``make scan-enable``
+(``flow/scan_enable.tcl``) with the port switching at 0 through a
+``BUFx4_ASAP7_75t_R``, on the lane's final database of the thirteenth pass
+and on the top's detailed route of that pass before its repair round, so
+the top's figures are estimates of its final tree. A lane flop's enable
+arrives after the top's delay to the lane pin and the lane's own delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - Count
+     - SS, ps
+     - FF, ps
+   * - ``bpe_top``
+     - SE of the top's scan flops
+     - 9,812
+     - 96.9 to 2,830.8
+     - 59.0 to 1,704.8
+   * - ``bpe_top``
+     - SE of the top's clock gates
+     - 138
+     - 416.3 to 2,380.4
+     - 280.2 to 1,464.5
+   * - ``bpe_top``
+     - ``scan_en`` of the four lanes
+     - 4
+     - 975.3 to 2,831.1
+     - 613.8 to 1,690.9
+   * - ``bpe_lane``
+     - SE of the lane's scan flops, from the lane pin
+     - 6,997
+     - 123.7 to 2,703.0
+     - 72.0 to 1,600.1
+   * - ``bpe_lane``
+     - SE of the lane's clock gates, from the lane pin
+     - 2
+     - 728.2 to 927.4
+     - 454.8 to 594.9
+
+The latest enable thus reaches a lane flop about 5.5 ns after the port at
+SS. With the 2.5 ns input budget of ``shift`` mode that leaves about 2 ns
+of the 10 ns shift period, before setup and clock latency, which no check
+confirms. The earliest enable arrives 59.0 ps after the port at FF.
 
 9. Frame time
 =============
@@ -734,4 +783,11 @@ The following are open.
   databases of top-final-5 and lane-final-3. Its manifest records commit
   80656c9 with uncommitted changes in the checkout, so the views are not
   tied to one commit.
+* The release run of the thirteenth pass, from a clean checkout of
+  commit bf502da with the core reset mend of the body port, built the
+  lane to SIGNOFF PASS (28 checks passed, setup +16.3 ps, hold +9.0 ps)
+  but ended before the top's sign-off, so the top of that RTL is not
+  signed off and the figures above are not yet replaced.
+* The scan enable is timed in no mode, so its tree to the SE pins and
+  the clock gates' test enables is unchecked (section 8 gives its delay).
 * No scan-order file is written (section 8).

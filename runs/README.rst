@@ -890,6 +890,10 @@ The runs that decided something have a record of their own.
        crowded lane nets split at global route, swaps before a second
        lane route), the first ``make signoff`` from a clean checkout, and
        the fixes it called for
+   * - ``thirteenth_pass.rst``
+     - The core reset mend of the body port, the flat timing's verdict on
+       slack, the scan enable's exception, and a release run in which the
+       lane signed off and the top's repair round missed setup
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

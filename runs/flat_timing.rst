@@ -74,18 +74,21 @@ the summary.
 2. Checks
 =========
 
-A session fails when a netlist, SPEF, SDC or Liberty file is missing, when
-a cell has no model, when any part (the top or one instance) has a pin
-with loads but no parasitics, or when an instance has no path in or no
-path out, for setup or for hold. Drivers that reach no load, such as
-unread SRAM outputs and the clock tree's dummy loads, are never extracted
-and are not counted. ``make flat-timing`` runs every session even after a
-failure, lists the failures at the end of the summary and then fails.
+A session fails when a netlist, SPEF, SDC or Liberty file is missing, when a
+cell has no model, when any part (the top or one instance) has a pin with
+loads but no parasitics, when an instance has no path in or no path out, for
+setup or for hold, and when the worst setup or hold slack of any part or of
+any lane port group is negative. Each negative slack gives its own failure
+line with the part or group, the check and the slack. Drivers that reach no
+load, such as unread SRAM outputs and the clock tree's dummy loads, are
+never extracted and are not counted. ``make flat-timing`` runs every session
+even after a failure, lists the failures at the end of the summary and then
+fails.
 
-``make flat-timing-fault`` runs the slow corner in functional mode on seven
-bad inputs. Each must fail with its own message. It was last run on the
-final databases of the fourth pass (commit 686b0cb), and every case was
-caught.
+``make flat-timing-fault`` runs the slow corner in functional mode on eight
+bad inputs. Each must fail with its own message. It was last run in the
+thirteenth pass on the final lane and the top's first detailed route
+(run record Thirteenth pass, section 5.3), and every case was caught.
 
 ===================================== ========================================== ========
 Case                                  Message                                    Result
@@ -98,6 +101,8 @@ Box store SRAM view left out          ``bpe_top does not link``                 
 ``u_lane3``'s clock 400 ps late       ``u_lane3`` fails the meeting              caught
 Slice 3 renamed in the top netlist    ``no slice register matching``             caught
 Register port clocks held at 0        ``registers without a clock arrival``      caught
+Lane output net with 1000 times its   ``u_lane0 out setup slack -``, and no      caught
+capacitance (``fetch_req_valid``)     failure of another kind
 ===================================== ========================================== ========
 
 3. Results

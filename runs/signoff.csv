@@ -1,17 +1,17 @@
 name,figure,value
 bpe_lane,bench_frame_cycles,10047
-bpe_lane,cell_area_um2,6308.3
+bpe_lane,cell_area_um2,6312.02
 bpe_lane,core_area_um2,20379.3
 bpe_lane,die_area_um2,21018.5
 bpe_lane,excepted_endpoints,40
 bpe_lane,exceptions,6
-bpe_lane,hold_slack_ns,0.006728
+bpe_lane,hold_slack_ns,0.008995
 bpe_lane,period_ns,0.88889
-bpe_lane,power_mw,43.0321
-bpe_lane,setup_slack_ns,0.016681
+bpe_lane,power_mw,43.0063
+bpe_lane,setup_slack_ns,0.016272
 bpe_lane,synth_cells,42498
 bpe_lane,timed_endpoints,29392
-bpe_lane,wire_length_um,297371
+bpe_lane,wire_length_um,297814
 bpe_top,bench_frame_cycles,10047
 bpe_top,cell_area_um2,9126.18
 bpe_top,core_area_um2,184459

@@ -16,96 +16,57 @@ planned size.
 
 ## Status
 
-Both levels read SIGNOFF PASS on their last builds, but not from one
-commit of the flow in one clean run, and release 1.0 has not been cut. The last
-builds are those of the eleventh pass (run record Eleventh pass) for the
-top and of the tenth pass (run record Tenth pass) for the lane, both on
-their frozen outlines.
-Every sign-off figure below is in `runs/signoff.csv` or the run record,
-with its run.
+The design is not signed off. The RTL changed at commit bf502da: the
+body port's ready is now qualified by the synchronized core reset, so no
+body is taken at the edge at which the core reset clears the ingest logic
+(run record Thirteenth pass, section 2). The top of that RTL has not been
+signed off; the top's SIGNOFF PASS of the eleventh pass is of the RTL
+before the mend and no longer stands for the design.
 
-- Lane: SIGNOFF PASS, 29 checks passed (run lane-final-3, commit
-  fa92319). Its repair round and last fix ran with the flow of commit
-  de7bf9a; its stages through the detailed route are the ninth pass's
-  build of commit d771d93, placed with the routability inflation that the
-  flow has since turned off. Setup +16.7 ps and hold +6.7 ps are met at
-  every corner and mode, no pin misses slew, and the static IR drop is
-  0.56% (VDD) and 0.49% (VSS). The bench has changed since that run
-  (commit bf98374), and the lane's bench and mutant checks pass on it.
-- Top: SIGNOFF PASS, 29 checks passed (run top-final-5). It was rebuilt
-  from its global routes in the eleventh pass on that lane, with the
-  flow of commit 9feddaa. Its detailed route left no slew miss, and 19
-  threshold-voltage swaps closed its repair round without a second
-  detailed route. Setup +2.8 ps and hold +2.3 ps are met at every corner
-  and mode, no pin misses slew (worst 308.2 ps against 320 ps), and drc,
-  lvs, routing, the IR drop (1.47% VDD, 1.39% VSS) and levels against
-  the signed-off lane pass. The flat timing of the assembled top passes
-  at SS, TT and FF in both modes, and every lane's port registers meet
-  their slice within 30 ps (Eleventh pass, sections 4 and 5).
-- The top's global-route stage now buffers each net of one load that
-  misses slew beside its driver (commit 25263cf). On the rebuilt top the
-  detailed route left no slew miss, and threshold-voltage swaps alone
-  closed its repair round, without a second detailed route.
-- A first `make signoff` ran in the twelfth pass from a clean clone of
-  commit e3d74d0 (run record Twelfth pass). It built the lane from
-  synthesis to the end of its sign-off in 3 h 13 min: SIGNOFF FAIL, 28 passed,
-  failed clocks on two clock pins at 75.4 ps against 60 (TT), on a tree
-  leaf that the tree builder spread over 93 um; setup +23.7 ps and hold
-  +3.1 ps. The top reached its detailed route; the session ended before
-  its sign-off. Commits d494cf7, 0ef8fb9 and 4b61b6d change the flow from
-  what that run found; none of them has run through a full build yet.
-
-The RTL is frozen at commit 48b0ef7. The figures of this README are
-those of the lane of the tenth pass (recorded in commit 89d07d5) and of
-the top of the eleventh pass (run record Eleventh pass); each names its
-run in `runs/README.rst`.
+- Lane: SIGNOFF PASS, 28 checks passed, from `make signoff` run in a
+  clean clone of commit bf502da (the lane's RTL and flow are the same at
+  commit 2d9e7c6, whose bench it ran). Setup +16.3 ps and hold +9.0 ps
+  at every corner and mode, clock-pin slew 27.2 ps, IR drop 0.58%,
+  utilization 52.0% on the frozen outline (Thirteenth pass, section
+  5.1; figures in `runs/signoff.csv`).
+- Top: the same run routed it with no violation, but threshold-voltage
+  swaps left hold -2.2 ps and 8 slew pins, and the full repair round's
+  second detailed route left setup -12.6 ps (hold +6.3 ps). The session
+  ended there, before the top's final stage and sign-off (section 5.2).
+- `make flat-timing` now fails on any negative worst slack of a part or
+  a lane port group, and `make flat-timing-fault` has an eighth case,
+  a lane output net with a thousand times its capacitance, which it
+  catches on slack alone. On the routed top before its repair round the
+  flat timing failed at SS in func mode on -29.5 ps of the top's own
+  setup (section 5.3).
+- The scan enable is timed in no sign-off mode (both modes hold it
+  constant). The flow constraints now say so, and `make scan-enable`
+  measures its tree's delay, which the integration notes give (section 8).
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
-SRAMs; the independent testbench, whose twelve runs pass at both levels
-with coverage and mutants, and the directed test of review case D5; the
-lane's port budgets, derived once from the flat timing (`doc/budgets.rst`);
-constraints by mode, with the scan ports false in functional mode at both
-levels; scan insertion with every chain flushed by simulation; the
-four-state reset simulation; the lane signed off on its frozen outline;
-the functional checks of both levels on their final netlists (gatesim,
-equiv, lvs, rtl); clock-pin slew and port skew at both levels; setup and
-hold of both levels at every corner and mode; the project's own target
-checks, the flat timing script with its summary by port group, and `make
-handoff`, each seen to fail on a bad input; CI with coverage; the RTL
-freeze.
+SRAMs; the independent testbench, whose twelve runs pass with coverage
+and mutants, the directed test of review case D5 and the core reset
+check of case D3; the lane's port budgets (`doc/budgets.rst`);
+constraints by mode; scan insertion with every chain flushed by
+simulation (eleventh pass); the four-state reset simulation; the lane
+signed off from one clean run; the project's own checks, each seen to
+fail on a bad input; CI with coverage.
 
-Open (each sign-off miss has a row in `signoff/pending` with its figure):
+Open:
 
-- Neither level has been signed off from one commit of the flow in a
-  clean run. The signed-off lane is the tenth pass's build, placed with
-  the ninth pass's settings, and the top the eleventh pass's on it. The
-  first `make signoff` from a clean checkout (twelfth pass) failed the
-  lane's clocks check and was stopped with the session in the top's
-  detailed route. By its stage times and the fixes since, a release run
-  takes about 5.3 to 5.6 hours if the top's swaps close its repair round
-  (Twelfth pass, section 4); that has not been shown in one run.
-- The lane's hold in that run, +3.1 ps, meets its sign-off but not the
-  6 ps floor kept for flat timing.
-- The lane's full sign-off run (lane-final-3) predates the bench of
-  commit bf98374; the lane's bench and mutant checks pass on that bench
-  in runs of their own (`runs/bench_mutants.rst`, section 9).
+- The top is not signed off on the current RTL: its last repair round
+  missed setup by 12.6 ps, and no sign-off, flat timing on a final top,
+  scan flush, four-state run or target check has run on it. A release
+  run takes more than the six hours asked: this one reached the top's
+  final stage after 6 h 6 min, since both levels needed their full
+  repair rounds.
+- The scan enable's tree to the SE pins and clock-gate test enables is
+  not timed in any mode (a listed miss, integration notes section 8).
 - Mutants: four survivors are shown equivalent by argument, not by
-  proof. Lane 10, which changes only the frame time (10,292 cycles
-  against 10,047), is caught from commit bf98374 by holding the workload
-  run of seed 1 within 1% of the frame time of the integration notes.
-  That check holds one run, and no document bounds the delay that the
-  mutant adds to a query group (`runs/bench_mutants.rst`, sections 7
-  and 9).
-- Integration notes: brought to the eleventh pass (top-final-5 on
-  lane-final-3); the M6 band check of section 3 still names the tenth
-  pass. The lanes' port registers meet their slice within 30 ps at SS,
-  where the limit is judged; u_lane1 reads -32.5 ps at TT and -37.4 ps at
-  FF.
-- `make handoff` ran on the eleventh pass's databases and passed (26
-  files), but its manifest records commit 80656c9 with uncommitted
-  changes, so it is not tied to one commit.
-- Release 1.0 has not been cut.
+  proof (`runs/bench_mutants.rst`).
+- The integration notes and `make handoff` are of the eleventh pass,
+  whose top is of the RTL before the mend. Release 1.0 has not been cut.
 
 ## Targets and results
 
@@ -115,7 +76,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.7 ps, hold +6.7 ps (lane-final-3, full sign-off run of the tenth pass); top setup +2.8 ps, hold +2.3 ps (top-final-5, full sign-off run of the eleventh pass, and its flat timing); every corner and mode, extracted | `signoff run`, `make flat-timing` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.3 ps, hold +9.0 ps (sign-off of the thirteenth pass, commit bf502da); top not signed off on the current RTL: setup -12.6 ps, hold +6.3 ps on the extraction of its last repair round (thirteenth pass); every corner and mode, extracted | `signoff run`, `make flat-timing` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
@@ -158,9 +119,10 @@ target checks, which read both sign-off reports. The top's tree starts
 on the lane's tree-stage views while the lane routes, and its
 global-route rounds read the routed lane's views. Every step runs even
 when another one fails, and the target fails if any did. `SIGNOFF_ARGS`
-passes options such as `--record` to both sign-off runs. By the stage
-times of the twelfth pass it takes about 5.3 to 5.6 hours when the top's
-threshold-voltage swaps close its repair round (Twelfth pass, section 4).
+passes options such as `--record` to both sign-off runs. In the
+thirteenth pass, with full repair rounds at both levels, it reached the
+top's final stage after 6 h 6 min, before the top's sign-off of about
+80 minutes.
 
 Other targets:
 
@@ -176,6 +138,7 @@ Other targets:
 | `make scan-sim`, `make scan-sim-final` | Shift simulation of every chain of both levels |
 | `make fourstate` | Four-state reset simulation of both levels (Icarus) |
 | `make top-bumps` | Writes the bump feed points of `signoff/bpe_top.toml` |
+| `make scan-enable` | Delay of the scan enable's tree from its port to every SE pin and clock-gate test enable, at SS and FF on the final databases, for the integration notes (`build/scan_enable/`); no sign-off mode times it |
 | `make pin-map` | Port groups, supply pins and lane placement of the final databases, as tables for the integration notes (`build/pin_map/`) |
 | `python3 model/bpe_perf.py` | Cycle budget from the performance model |
 
