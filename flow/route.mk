@@ -4,7 +4,7 @@
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-fix lane-final lane-signoff \
         lane-views-tree lane-views-route lane-views-final lane-images-final \
-        top-cts top-grt-route top-grt top-route top-eco top-final top-signoff top-bumps top-images-final
+        top-cts top-grt-route top-grt top-route top-eco top-swap top-final top-signoff top-bumps top-images-final
 
 # ============================================================================
 # bpe_lane
@@ -286,16 +286,30 @@ top-eco: top-route lane-views-final
 	           && { [ -f $(TOP_RESULTS)/5_4_eco.odb ] \
 	                || { $(TOP_LAYOUT_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_ARGS) run \
 	                       RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; }; }"
-	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
-	  bash -c "cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
-	           && cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc"
+
+# Threshold-voltage swaps on the repair round's result and its extraction
+# (eco_last_swap.tcl), which keep every wire: the round's second detailed
+# route can leave setup some 20 ps from what it repaired. The result is
+# the routed top that the final stage reads.
+TOP_SWAP_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_4_eco_after.spef \
+                  $(TOP_LAYOUT_CONFIG) $(TOP_FLOW)/tree.sdc \
+                  $(CURDIR)/flow/common/eco_last_swap.tcl $(CURDIR)/flow/common/vt_swap.tcl \
+                  $(LANE_WORK)/views/final/bpe_lane_slow.lib $(LANE_WORK)/views/final/bpe_lane_fast.lib
+
+top-swap: top-eco
+	$(STAGE) $(TOP_RESULTS)/5_5_swap.odb "$(TOP_SETTINGS) $(TOP_ECO_ARGS)" $(TOP_SWAP_INPUTS) -- \
+	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last_swap.tcl \
+	             RUN_LOG_NAME_STEM=5_5_swap"
+	$(STAGE) $(TOP_RESULTS)/5_route.odb "$(TOP_SETTINGS)" $(TOP_RESULTS)/5_5_swap.odb $(TOP_RESULTS)/5_5_swap.sdc -- \
+	  bash -c "cp $(TOP_RESULTS)/5_5_swap.odb $(TOP_RESULTS)/5_route.odb \
+	           && cp $(TOP_RESULTS)/5_5_swap.sdc $(TOP_RESULTS)/5_route.sdc"
 
 # The flow's own drop analysis and metrics took 16 of the final stage's 20
 # minutes on the eleventh pass, and nothing reads them: sign-off analyses
 # drop on the bumps, and times the block itself.
 TOP_FINAL_ARGS = PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= SKIP_REPORT_METRICS=1
 
-top-final: top-eco lane-final
+top-final: top-swap lane-final
 	$(STAGE) $(TOP_RESULTS)/6_final.gds "$(TOP_SETTINGS) $(TOP_FINAL_ARGS)" $(TOP_FINAL_INPUTS) -- \
 	  bash -c "$(TOP_LAYOUT_ORFS) $(TOP_FINAL_ARGS) do-finish && $(TOP_LAYOUT_ORFS) do-gds"
 
