@@ -339,5 +339,5 @@ scan-enable: lane-final top-final
 	    SCAN_REPORT=$(SCAN_ENABLE_OUT)/bpe_top_$${view##*:}.txt || exit 1; \
 	done
 	{ head -n 1 $(SCAN_ENABLE_OUT)/bpe_lane_slow.txt; \
-	  for file in $(SCAN_ENABLE_OUT)/*.txt; do tail -n +2 $$file; done; } > $(SCAN_ENABLE_OUT)/summary.txt
+	  for file in $(SCAN_ENABLE_OUT)/bpe_*.txt; do tail -n +2 $$file; done; } > $(SCAN_ENABLE_OUT)/summary.txt
 	cat $(SCAN_ENABLE_OUT)/summary.txt
