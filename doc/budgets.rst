@@ -142,27 +142,27 @@ Group            Dir Setup Setup Setup Setup Hold  Hold  Hold  Hold
 ``pair_``        out 364.9 411.0 472.5 323.6 30.6  14.8  15.2  27.5
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
 
-The same figures after the rebuild are below, from ``make flat-timing``
-on the final netlists and extractions of the lane of the seventh pass and
-the top of the eighth pass (run record Eighth pass). Every group meets in
-every instance, and the session passed at every corner and mode. The run
-that closes the design replaces these figures.
+The same figures for the signed-off design are below, the worst of each
+group over every corner and mode, from ``make flat-timing`` on the final
+netlists and extractions of both levels (run record Fourteenth pass,
+section 4), as ``flow/flat_groups.py`` prints them from its summary.
+Every group meets in every instance, and every session passed.
 
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
 Group            Dir Setup Setup Setup Setup Hold  Hold  Hold  Hold
                      lane0 lane1 lane2 lane3 lane0 lane1 lane2 lane3
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
-``ctrl_``        in  334.1 328.1 335.4 254.2 31.9  20.5  25.6  45.8
-``sort_in_``     in  344.4 379.4 374.4 345.9 25.8  15.2  26.9  32.1
-``box_in_``      in  311.3 289.8 326.5 307.3 34.3  23.5  27.1  26.4
-``serve_req_``   in  458.0 310.0 436.8 394.4 21.6  66.1  23.5  30.3
-``lookup_resp_`` in  221.0 243.2 352.2 242.9 24.4  33.8  11.8  7.3
-``rst_core_n``   in  429.7 417.3 463.3 402.5 27.4  25.5  17.8  38.9
-``sort_out_``    out 217.6 159.8 266.6 226.2 12.4  32.0  32.6  27.6
-``fetch_req_``   out 84.8  109.5 246.9 268.7 147.8 68.4  34.8  25.4
-``serve_resp_``  out 361.9 370.8 384.3 245.6 13.9  27.2  17.1  24.2
-``lookup_req_``  out 281.9 140.8 312.4 254.0 32.7  116.9 41.9  72.1
-``pair_``        out 428.9 363.9 438.8 400.6 30.9  39.1  42.0  42.7
+``ctrl_``        in  279.7 272.7 323.9 229.5 47.0  24.4  41.4  60.2
+``sort_in_``     in  195.4 385.8 309.9 330.7 37.9  25.7  37.2  33.8
+``sort_out_``    out 297.8 149.2 149.4 241.8 9.7   14.2  13.0  11.7
+``box_in_``      in  273.7 265.7 292.7 207.0 45.3  41.6  28.7  31.6
+``fetch_req_``   out 19.6  87.6  341.7 338.7 171.5 90.6  35.3  17.5
+``serve_req_``   in  427.9 306.8 429.1 388.2 36.0  52.4  25.2  43.1
+``serve_resp_``  out 355.7 435.6 334.5 216.0 6.3   13.4  17.1  20.9
+``lookup_req_``  out 173.7 63.8  208.7 239.2 35.3  106.5 24.6  39.8
+``lookup_resp_`` in  156.5 328.0 348.5 331.7 38.5  35.7  32.9  45.6
+``pair_``        out 454.2 363.5 453.8 328.5 40.7  37.9  7.1   37.6
+``rst_core_n``   in  465.1 454.2 444.0 446.3 29.9  23.7  45.9  34.5
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
 
 The scan groups have no functional path. After closure, each group must
