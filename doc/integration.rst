@@ -22,22 +22,21 @@ specification (Orthoclase-BPE specification) and the interface description
 (Orthoclase-BPE interface). These notes give what the cluster needs to place
 the block, feed it, clock it, reset it, meet its port budgets and test it.
 
-The design is not signed off. Section 10 lists what is open. Every
-measured figure names the run that made it, and most stand in tables so
-that they can be replaced in place. Figures come from the eleventh pass,
-the last build whose levels both read SIGNOFF PASS, wherever it measured
-them. The eleventh pass pairs the lane of the tenth pass (lane-final-3)
-with a top rebuilt from its global-route stage on that lane
-(top-final-5). Both levels stand on the frozen outlines of section 2.1.
-The runs are listed below as rows of the run table (Implementation runs).
+Section 10 gives the state of sign-off and what is open. Every measured
+figure names the run that made it, and most stand in tables so that they
+can be replaced in place. Figures come from the fourteenth pass, whose
+``make signoff`` signed off both levels, wherever it measured them. Both
+levels stand on the frozen outlines of section 2.1. The runs are listed
+below as rows of the run table (Implementation runs).
 
-The lane's stages from synthesis through detailed route are those of the
-ninth pass's build of commit d771d93, and its repair round, last fix and
-final stage ran at commit de7bf9a, so the lane is not the product of one
-commit of the flow. The top keeps the stages of its ninth-pass build
-(commit 6f87942) from synthesis through its clock tree. Its global-route
-stage and detailed route ran again at commit 28259d5, and its repair round
-and final stage at commit 9feddaa.
+Both levels were built in one build folder by ``make signoff`` from a
+clean checkout of commit bf502da (thirteenth pass). The fourteenth pass
+moved that checkout to commit 46cef45, which adds the top's last swap
+stage, and ran ``make signoff`` again: every stage whose inputs had not
+changed was kept by its content stamp, the top's swap and final stages
+ran anew, and both levels' sign-off and the project's checks ran on the
+result. No input of a kept stage differs between the two commits, so
+both levels are the product of the flow of commit 46cef45.
 
 .. list-table::
    :header-rows: 1
@@ -46,72 +45,51 @@ and final stage at commit 9feddaa.
      - Commit
      - Level
      - What it is
-   * - lane-route-5
-     - d771d93
+   * - lane-route-7
+     - bf502da
      - ``bpe_lane``
-     - Lane from synthesis through detailed route, built for the ninth
-       pass (Ninth pass, section 1)
-   * - lane-eco-5
-     - de7bf9a
-     - ``bpe_lane``
-     - Repair round of lane-route-5 (Tenth pass, section 3)
-   * - lane-fix-4
-     - de7bf9a
-     - ``bpe_lane``
-     - Last fix of lane-eco-5 (Tenth pass, section 3)
-   * - lane-final-3
-     - de7bf9a
-     - ``bpe_lane``
-     - Final stage of lane-fix-4, its final views and its full sign-off
-       run, SIGNOFF PASS with 29 checks passed (Tenth pass, section 4)
-   * - top-grt-13
-     - 6f87942
-     - ``bpe_top``
-     - Top from synthesis through its global-route stage on the route
-       views of lane-route-5, built for the ninth pass, of which the
-       eleventh pass keeps the stages through the clock tree (Ninth pass,
+     - Lane from synthesis through detailed route (Thirteenth pass,
        section 5)
-   * - top-grt-14
-     - 28259d5
+   * - lane-eco-7
+     - bf502da
+     - ``bpe_lane``
+     - Repair round of lane-route-7, in full (Thirteenth pass, section 5.1)
+   * - lane-fix-6
+     - bf502da
+     - ``bpe_lane``
+     - Last fix of lane-eco-7 (Thirteenth pass, section 5.1)
+   * - lane-final-5
+     - bf502da, sign-off 46cef45
+     - ``bpe_lane``
+     - Final stage of lane-fix-6 and its final views; full sign-off run
+       at 46cef45, SIGNOFF PASS with 28 checks passed (Fourteenth pass,
+       section 3)
+   * - top-route-9
+     - bf502da
      - ``bpe_top``
-     - Global-route stage again from the tree of top-grt-13, on the route
-       views of lane-route-5, with each net of one load that misses slew
-       buffered beside its driver (Eleventh pass, section 2)
-   * - top-route-8
-     - 28259d5
+     - Top from synthesis through detailed route, its tree on the
+       tree-stage views and its global-route rounds on the route views of
+       lane-route-7 (Thirteenth pass, section 5.2)
+   * - top-eco-5
+     - bf502da
      - ``bpe_top``
-     - Detailed route of top-grt-14 (Eleventh pass, section 3)
-   * - top-eco-4
-     - 9feddaa
+     - Repair round of top-route-9 on the final views of lane-final-5, in
+       full (Thirteenth pass, section 5.2)
+   * - top-final-6
+     - 46cef45
      - ``bpe_top``
-     - Repair round of top-route-8 on the final views of lane-final-3,
-       closed by threshold-voltage swaps without a second detailed route
-       (Eleventh pass, section 3)
-   * - top-final-5
-     - 9feddaa
-     - ``bpe_top``
-     - Final stage of top-eco-4 and its full sign-off run with the lane of
-       lane-final-3, SIGNOFF PASS with 29 checks passed (Eleventh pass,
-       section 4)
+     - Last swaps on top-eco-5, final stage, and full sign-off run with the
+       lane of lane-final-5 (Fourteenth pass, sections 2 and 3)
    * - checks
-     - 9feddaa, flat timing 305d3ed
+     - 46cef45
      - both
      - ``make flat-timing``, ``make targets``, ``make scan-sim-final`` and
-       ``make fourstate`` on the final databases of top-final-5 and
-       lane-final-3 (Eleventh pass, section 5)
+       ``make fourstate`` on the final databases of top-final-6 and
+       lane-final-5 (Fourteenth pass, sections 3 and 4)
 
-The generated tables of sections 2.1, 2.2, 4.1 and 5.2 were written
-again for these notes from the same final databases, each by the command
-that its section names. The lane's full sign-off run predates the testbench of
-commit bf98374, and the top's followed it.
-
-The flow of commit d18b080 builds the top's tree and first global route
-on other views of the lane (section 5.3) and changes the lane's global
-route and repair round. No database of the eleventh pass was built with
-it.
-
-Where the eleventh pass has no figure, the figure of an older run is kept
-and marked as such where it stands.
+The generated tables of sections 2.1, 2.2, 4.1, 5.2 and 8 were written
+again for these notes from the same final databases at commit 46cef45,
+each by the command that its section names.
 
 2. Outlines and pins
 ====================
@@ -130,13 +108,13 @@ Level        Die (um)          Core (um)         Die area (um2) Die-area goal (u
 ``bpe_top``  483.84 x 382.32   483.84 x 381.24   184,981.7      at most 184,982
 ============ ================= ================= ============== =====================
 
-The sign-off runs of lane-final-3 and top-final-5 measured these die
+The sign-off runs of lane-final-5 and top-final-6 measured these die
 areas, and their goals checks passed them.
 
 The top's core reaches the north, east and west edges of the die. Only the
 south edge keeps a margin of 1.08 um. The four lanes stand upright (R0) in
 one row with channels of 8.64 um, and the strip below them is 198.72 um
-tall. The placement of the lanes in the top's final database of top-final-5
+tall. The placement of the lanes in the top's final database of top-final-6
 is given below, in the top's coordinates, as generated by ``make pin-map``
 (section 2.2).
 
@@ -162,12 +140,12 @@ pin is 0.018 x 0.2 um and an M5 pin 0.024 x 0.2 um. Within a group the
 top's 500 ports are 0.889 um apart and the lane's 754 ports 0.139 um apart.
 
 The tables of this section were generated by ``make pin-map``
-(``flow/common/pin_map.tcl``), run at commit d18b080 on the final databases
-of top-final-5 (9feddaa) and lane-final-3 (de7bf9a). The script finds the
+(``flow/common/pin_map.tcl``), run at commit 46cef45 on the final databases
+of top-final-6 and lane-final-5. The script finds the
 groups from the gaps between pins, so a group is named by its ports and not
 taken from the pin script. Coordinates are the pin centers along the edge.
-Each table is the same as the one generated from the tenth pass's final
-databases (top-final-4 with lane-final-3).
+Each table is the same as the one generated from the eleventh pass's final
+databases (top-final-5 with lane-final-3).
 
 The top's ports are grouped as below. The body stream sits under the box
 store and the ingest logic, the pair stream under the pair merge, and the
@@ -219,7 +197,7 @@ centered in the three thirds of the lane, with edges midway between M6
 tracks (``flow/common/bands.tcl``). The lane's M6 tracks have a pitch of
 0.064 um, so the bands hold 955 of the lane's 2,869 M6 tracks. The bands are
 given below, with the coordinates and tracks that ``make targets`` (commit
-9feddaa) reports on the final databases of lane-final-3 and top-final-5.
+46cef45) reports on the final databases of lane-final-5 and top-final-6.
 
 ====== ================== ================== =========== =========
 Band   Lane y (um)        Top y (um)         Height (um) M6 tracks
@@ -240,15 +218,15 @@ band, since M5 below belongs to the lanes and the strip, and M7 above holds
 the top's signals and straps. M8 and M9 carry the top's supply mesh, so the
 bands are the only routing that the top leaves to the cluster.
 
-The bands are clear in the final databases of the eleventh pass. On
-lane-final-3 and top-final-5, ``make targets`` found no M6 wire, via to or
+The bands are clear in the final databases of the fourteenth pass. On
+lane-final-5 and top-final-6, ``make targets`` found no M6 wire, via to or
 from M6, supply shape or pin shape of either level in a band, an M6
 blockage over the whole width of the top's die in each band, and no M6
 rectangle in a band of the lane's abstract. That check does not read the
 M6 shapes of placed cells and lanes. An OpenROAD session on the final
 databases of the tenth pass (lane-final-3 with top-final-4, an older top)
 found none of those in a band and found them outside the bands. It has not
-been run on top-final-5.
+been run on the databases of the eleventh pass or later.
 
 4. Supply
 =========
@@ -269,7 +247,7 @@ positions, and a cluster bump map that differs needs the analysis run again
 with its own points.
 
 The supply pins of the top's final database are given below, generated by
-``make pin-map`` from top-final-5. The M9 straps are the pins that the bumps
+``make pin-map`` from top-final-6. The M9 straps are the pins that the bumps
 land on. The other shapes are stubs where the rails and straps meet the die
 edge.
 
@@ -291,7 +269,7 @@ VSS M9    strap     58     vertical  1.600      381.258     x = 5.000 to 480.000
 === ===== ========= ====== ========= ========== =========== ====================
 
 The lane's supply pins are its M6 straps, which the top's M7 straps meet.
-They are given below, generated the same way from lane-final-3.
+They are given below, generated the same way from lane-final-5.
 
 === ===== ===== ====== ========== ========== =========== ====================
 Net Layer Kind  Shapes Direction  Width (um) Length (um) Centers
@@ -340,13 +318,19 @@ are estimates.
 ============ ===== ================ =============== =========================================================
 Level        Share VDD              VSS             Run
 ============ ===== ================ =============== =========================================================
-``bpe_lane`` 1.0%  0.56% (3.89 mV)  0.49% (3.43 mV) Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``  2.0%  1.47% (10.28 mV) 1.39% (9.72 mV) Sign-off of top-final-5 (9feddaa)
-Sum          3.0%  2.024%           1.878%          ``make targets`` (9feddaa), top-final-5 with lane-final-3
+``bpe_lane`` 1.0%  0.58% (4.06 mV)  0.54% (3.75 mV) Sign-off of lane-final-5 (46cef45)
+``bpe_top``  2.0%  1.47% (10.3 mV)  1.89% (13.2 mV) Sign-off of top-final-6 (46cef45)
+Sum          3.0%  2.048%           2.422%          ``make targets`` (46cef45), top-final-6 with lane-final-5
 ============ ===== ================ =============== =========================================================
 
-Taken against the 0.63 V of the slow corner, the drops are 0.62% and 0.54%
-in the lane, 1.63% and 1.54% in the top, and 2.25% and 2.09% in all.
+Taken against the 0.63 V of the slow corner, the drops are 0.64% and 0.60%
+in the lane, 1.63% and 2.10% in the top, and 2.28% and 2.69% in all.
+
+The top's worst VSS point lies at the root of its ``clk_core`` register
+tree (``clkbuf_4_1_0_clk_core_regs``, at 106.0, 28.1 um, under the
+strip), and its worst VDD point in ``u_lane2``. The top's VSS drop is
+1.89% of its 2.0% share, so little is left for a cluster bump map with
+fewer or further VSS bumps than section 4.1 assumes.
 
 The power behind these drops is given below, from the same sign-off runs
 on the workload activity (``test=workload``, seed 1) at the typical
@@ -356,11 +340,11 @@ its four lanes.
 ============ ================== ==================================
 Level        Power (mW)         Run
 ============ ================== ==================================
-``bpe_lane`` 43.0 (estimate)    Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``  243.2 (estimate)   Sign-off of top-final-5 (9feddaa)
+``bpe_lane`` 43.0 (estimate)    Sign-off of lane-final-5 (46cef45)
+``bpe_top``  243.1 (estimate)   Sign-off of top-final-6 (46cef45)
 ============ ================== ==================================
 
-Taken at the 0.63 V of the slow corner, the top's 243.2 mW is about 386 mA
+Taken at the 0.63 V of the slow corner, the top's 243.1 mW is about 386 mA
 a rail (estimate), which the cluster's bumps must carry.
 
 5. Clocks
@@ -387,29 +371,29 @@ The table below gives the mean clock arrival at the registers of each level
 at each corner and the mean arrival at the lane's port registers, which the
 lane's timing views give as their clock tree path. The port budgets of
 section 7 count from the top's mean arrival. The table was generated by
-``flow/clock_figures.sh`` at commit 9a3caea. It runs
+``flow/clock_figures.sh`` at commit 46cef45. It runs
 ``flow/clock_figures.tcl`` in one single-threaded sta session a level and
-corner, on the final netlist and extraction of top-final-5 (9feddaa) and of
-lane-final-3 (de7bf9a) with each level's functional constraints and, for
-the top, the final views of lane-final-3. Its last two rows are the clock
-tree paths of the final views of lane-final-3 and of the route views of
-lane-route-5 (d771d93).
+corner, on the final netlist and extraction of top-final-6 and of
+lane-final-5 with each level's functional constraints and, for the top,
+the final views of lane-final-5. Its last two rows are the clock tree
+paths of the final views of lane-final-5 and of the route views of
+lane-route-7.
 
 ================================================== ======= ======= ======= =================
 Figure                                             SS (ps) TT (ps) FF (ps) Read from
 ================================================== ======= ======= ======= =================
-Top, ``clk_core``, mean over its registers         642.5   493.7   409.8   sta session, top
-Top, ``clk_reg``, mean over its registers          80.6    60.1    49.0    sta session, top
-Lane, mean over all its registers                  317.6   242.6   201.2   sta session, lane
-Lane, mean over its port registers                 339.1   265.1   224.7   sta session, lane
-Lane, mean over its port registers (views)         315.9   252.0   216.2   Final views
-Lane counted by the top's tree and balance (views) 315.8   252.0   216.3   Route views
+Top, ``clk_core``, mean over its registers         650.6   498.5   412.8   sta session, top
+Top, ``clk_reg``, mean over its registers          79.2    59.0    48.2    sta session, top
+Lane, mean over all its registers                  316.7   241.7   200.3   sta session, lane
+Lane, mean over its port registers                 336.9   262.4   221.6   sta session, lane
+Lane, mean over its port registers (views)         313.7   249.3   213.1   Final views
+Lane counted by the top's tree and balance (views) 313.9   249.5   213.4   Route views
 ================================================== ======= ======= ======= =================
 
 The sessions agree with the sign-off runs within 0.1 ps. The sign-off of
-top-final-5 reads a mean of 642.6, 493.8 and 409.8 ps for ``clk_core`` and
-80.6, 60.1 and 49.0 ps for ``clk_reg``, and the sign-off of lane-final-3
-reads 317.6, 242.6 and 201.2 ps.
+top-final-6 reads a mean of 650.7, 498.5 and 412.9 ps for ``clk_core`` and
+79.2, 59.0 and 48.2 ps for ``clk_reg``, and the sign-off of lane-final-5
+reads 316.7, 241.7 and 200.2 ps.
 
 The views count from the lane's clock pin, driven by an ideal source, and
 were written by the view script with the lane's extraction and its
@@ -417,23 +401,24 @@ functional constraints, over the lane's 680 port registers. The lane's
 sessions, like its sign-off, drive its clock port through a
 ``BUFx4_ASAP7_75t_R``, as the lane's constraints do, which puts its port
 registers 23.2 ps later at SS than the views count them. The top's tree
-(top-grt-13) and its global-route rounds (top-grt-14) read the route views
-of lane-route-5, and its repair round and sign-off (top-eco-4,
-top-final-5) read the final views of lane-final-3, so the top was built
-and repaired on clock tree paths within 0.2 ps of each other.
+read the tree-stage views of lane-route-7 (section 5.3), its global-route
+rounds the route views of lane-route-7, and its repair round, last swaps
+and sign-off (top-eco-5, top-final-6) the final views of lane-final-5.
+The route and final views give clock tree paths within 0.3 ps of each
+other.
 
 The arrival of ``clk_core`` at each lane's clock pin inside the top is
 given below, generated by the same command from the same sessions on
-top-final-5. A lane's port registers see this arrival plus the clock tree
+top-final-6. A lane's port registers see this arrival plus the clock tree
 path of its view.
 
 =========== ======= ======= =======
 Lane        SS (ps) TT (ps) FF (ps)
 =========== ======= ======= =======
-``u_lane0`` 379.5   292.5   243.2
-``u_lane1`` 391.9   307.0   258.4
-``u_lane2`` 358.1   276.4   230.0
-``u_lane3`` 373.7   291.8   244.6
+``u_lane0`` 378.6   291.6   242.2
+``u_lane1`` 390.3   303.0   253.4
+``u_lane2`` 375.6   288.4   239.2
+``u_lane3`` 375.6   292.9   245.4
 =========== ======= ======= =======
 
 5.3 How the top counts each lane
@@ -444,39 +429,39 @@ delay is the clock tree path of the lane's timing view. The view script
 (``flow/common/views.tcl``) sets that path, at each corner, to the mean late
 arrival of the lane's port registers, which launch or capture through a pin
 other than the clock and scan pins. The mean over all the lane's registers
-would not serve, since the port registers arrive 19.8 to 22.9 ps after it
-(final views of lane-final-3) and the top must meet the port registers.
+would not serve, since the port registers arrive 18.5 to 20.8 ps after it
+(final views of lane-final-5) and the top must meet the port registers.
 
-The top of the eleventh pass was built with its tree and its global-route
-rounds on the route views of lane-route-5, and its repair round and
-sign-off read the final views of lane-final-3. The flow of commit d18b080
-builds the top's tree and first global route on the views of the lane's
-tree stage, whose clock wires are estimated on M5 as the tree builder laid
-them (``lane-views-tree`` in ``flow/route.mk``), and the global-route rounds
-on the route views, so that the top's tree need not wait for the lane's
-detailed route. On the tree stage of lane-route-5 those views give the
-port registers a mean arrival of 327.6 ps at SS, 11.8 ps over its route
-views (commit d18b080).
+The flow builds the top's tree and first global route on the views of
+the lane's tree stage, whose clock wires are estimated on M5 as the tree
+builder laid them (``lane-views-tree`` in ``flow/route.mk``), and the
+global-route rounds on the route views, so that the top's tree need not
+wait for the lane's detailed route. On the tree stage of lane-route-7
+those views give the port registers a mean arrival of 324.3 ps at SS,
+10.4 ps over its route views; the global-route rounds rebalance the top
+on the route views.
 
 The flat timing measures where each lane's port registers and its slice's
 registers meet, as the slice mean less the port mean. The limit of 30 ps is
 judged at SS in ``func`` mode. Its figures are given below, as ``make
-flat-timing`` (commit 305d3ed) reports them in ``func`` mode on the final
-databases of top-final-5 and lane-final-3. A negative figure means that
+flat-timing`` (commit 46cef45) reports them in ``func`` mode on the final
+databases of top-final-6 and lane-final-5. A negative figure means that
 the slice's registers are clocked before the lane's port registers.
 
 ========= ======= ======= ======= ======
 Lane      SS (ps) TT (ps) FF (ps) Result
 ========= ======= ======= ======= ======
-u_lane0   -13.4   -19.9   -23.9   pass
-u_lane1   -23.6   -32.5   -37.4   pass
-u_lane2   7.8     -4.9    -12.1   pass
-u_lane3   -9.0    -21.4   -27.7   pass
+u_lane0   1.3     -9.4    -15.5   pass
+u_lane1   -7.0    -18.2   -24.4   pass
+u_lane2   2.1     -9.1    -15.5   pass
+u_lane3   -5.3    -17.9   -24.2   pass
 ========= ======= ======= ======= ======
 
-At TT and FF, where the limit is not judged, ``u_lane1`` lies 32.5 and
-37.4 ps apart. Every boundary path meets setup and hold in that flat
-timing at every corner and mode.
+Every lane lies within 25 ps at every corner. Every boundary path meets
+setup and hold in that flat timing at every corner and mode (worst setup
++19.6 ps, ``u_lane0`` ``fetch_req_``, SS; worst hold +6.3 ps, ``u_lane0``
+``serve_resp_``, FF), and each lane port group's figures are in the
+budget record (Lane port budgets, section 3).
 
 Within each level the port registers stay near the mean arrival. The
 sign-off's port-skew check, at SS in ``func`` mode, is given below.
@@ -484,9 +469,9 @@ sign-off's port-skew check, at SS in ``func`` mode, is given below.
 ============ ============ ============== =============== ========== ==================================
 Level        Clock        Port registers Worst skew (ps) Limit (ps) Run
 ============ ============ ============== =============== ========== ==================================
-``bpe_lane`` ``clk_core`` 680            19.7            44.4       Sign-off of lane-final-3 (de7bf9a)
-``bpe_top``  ``clk_core`` 244            16.2            44.4       Sign-off of top-final-5 (9feddaa)
-``bpe_top``  ``clk_reg``  80             2.2             250        Sign-off of top-final-5 (9feddaa)
+``bpe_lane`` ``clk_core`` 680            27.9            44.4       Sign-off of lane-final-5 (46cef45)
+``bpe_top``  ``clk_core`` 245            19.6            44.4       Sign-off of top-final-6 (46cef45)
+``bpe_top``  ``clk_reg``  80             1.6             250        Sign-off of top-final-6 (46cef45)
 ============ ============ ============== =============== ========== ==================================
 
 6. Resets
@@ -595,10 +580,10 @@ item, and its delay is given in section 8. In ``func`` mode nothing
 is captured from ``scan_in`` and ``scan_out`` carries no data, so their
 paths are false there. The resets are covered in section 6.
 
-In the sign-off of top-final-5 (9feddaa) every path of the top meets
+In the sign-off of top-final-6 (46cef45) every path of the top meets
 setup and hold in both modes at all three corners, so every port budget
-above is met. The worst output paths have +202.4 ps of setup slack
-(``pair_data``, SS, ``func``) and +52.3 ps of hold slack (``reg_rdata``, FF).
+above is met. The worst output paths have +162.9 ps of setup slack
+(``body_ready``, SS, ``func``) and +51.2 ps of hold slack (``reg_rdata``, FF).
 
 8. Scan chains
 ==============
@@ -615,8 +600,8 @@ boundary or ends on a synchronizer's first stage, and each holds at most
 400 flops.
 
 The chains by port are given below, as ``make scan-sim-final`` (commit
-9feddaa) reports them on the final databases of top-final-5 and
-lane-final-3. Its flush returned every chain's stream over 600 shift
+46cef45) reports them on the final databases of top-final-6 and
+lane-final-5. Its flush returned every chain's stream over 600 shift
 cycles with no failure, and ``make targets`` counts the same number of
 flops in each chain on the same databases. A chain that inverts returns its stream inverted.
 
@@ -640,7 +625,7 @@ flops in each chain on the same databases. A chain that inverts returns its stre
      - ``clk_core``
      - 28
      - 347 to 350
-     - All but 81, 84, 87, 93, 97, 100, 103 and 106
+     - All but 81, 84, 87, 90, 91, 93, 97, 100, 103 and 106
    * - ``[108]``
      - ``bpe_top``
      - ``clk_reg``
@@ -650,7 +635,7 @@ flops in each chain on the same databases. A chain that inverts returns its stre
 
 The block holds 37,800 scan flops, 6,997 in each lane and 9,812 in the
 top, as the same checks count them on the chains. The sign-off runs of
-lane-final-3 and top-final-5 count the same 6,997 and 9,812 registers. In
+lane-final-5 and top-final-6 count the same 6,997 and 9,812 registers. In
 ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
 10 ns, so the tester must drive ``clk_reg`` as well as ``clk_core``. The
 scan order is held in the final netlists only, and no scan-order file is
@@ -659,9 +644,8 @@ written.
 No sign-off mode times ``scan_en``, so the tester must allow for its tree.
 Its delay from the top's port is given below, from ``make scan-enable``
 (``flow/scan_enable.tcl``) with the port switching at 0 through a
-``BUFx4_ASAP7_75t_R``, on the lane's final database of the thirteenth pass
-and on the top's detailed route of that pass before its repair round, so
-the top's figures are estimates of its final tree. A lane flop's enable
+``BUFx4_ASAP7_75t_R``, on the final databases of lane-final-5 and
+top-final-6 (commit 46cef45). A lane flop's enable
 arrives after the top's delay to the lane pin and the lane's own delay.
 
 .. list-table::
@@ -675,18 +659,18 @@ arrives after the top's delay to the lane pin and the lane's own delay.
    * - ``bpe_top``
      - SE of the top's scan flops
      - 9,812
-     - 96.9 to 2,830.8
-     - 59.0 to 1,704.8
+     - 98.0 to 2,824.3
+     - 60.5 to 1,687.2
    * - ``bpe_top``
      - SE of the top's clock gates
      - 138
-     - 416.3 to 2,380.4
-     - 280.2 to 1,464.5
+     - 417.1 to 2,372.3
+     - 279.8 to 1,457.7
    * - ``bpe_top``
      - ``scan_en`` of the four lanes
      - 4
-     - 975.3 to 2,831.1
-     - 613.8 to 1,690.9
+     - 965.7 to 2,824.6
+     - 604.7 to 1,687.5
    * - ``bpe_lane``
      - SE of the lane's scan flops, from the lane pin
      - 6,997
@@ -701,7 +685,7 @@ arrives after the top's delay to the lane pin and the lane's own delay.
 The latest enable thus reaches a lane flop about 5.5 ns after the port at
 SS. With the 2.5 ns input budget of ``shift`` mode that leaves about 2 ns
 of the 10 ns shift period, before setup and clock latency, which no check
-confirms. The earliest enable arrives 59.0 ps after the port at FF.
+confirms. The earliest enable arrives 60.5 ps after the port at FF.
 
 9. Frame time
 =============
@@ -722,8 +706,8 @@ are estimates.
      - Run
    * - Longest frame, testbench
      - 10,047 cycles (estimate)
-     - ``test=workload``, seed 1, on the RTL frozen at commit 48b0ef7, in the
-       sign-off runs of lane-final-3 (de7bf9a) and top-final-5 (9feddaa)
+     - ``test=workload``, seed 1, on the RTL of commit bf502da, in the
+       sign-off runs of lane-final-5 and top-final-6 (46cef45)
    * - The same at 888.89 ps
      - 8.93 us (estimate)
      - Derived from the row above
@@ -755,39 +739,29 @@ and that parameter are changed together.
 10. Open items
 ==============
 
-The design is not yet signed off. It is signed off when one ``make
-signoff``, run from a clean checkout, rebuilds every level and reads
-SIGNOFF PASS at each with the project's checks passing, and no such run has
-passed yet. The figures of these notes come from databases built stage by
-stage. On them the lane reads SIGNOFF PASS with 29 checks passed
-(lane-final-3, run record Tenth pass), and the top reads SIGNOFF PASS with
-29 checks passed (top-final-5, run record Eleventh pass). The flat timing
-of the assembled top passes at every corner and mode (worst setup +2.8 ps,
-worst hold +2.3 ps), and ``make targets``, ``make scan-sim-final`` and
-``make fourstate`` pass on the same databases (Eleventh pass, section 5).
-No miss is held in the pending list of the sign-off configuration.
+Both levels are signed off. One ``make signoff`` at commit 46cef45 read
+SIGNOFF PASS at the lane (28 checks passed, lane-final-5) and at the top
+(29 checks passed, top-final-6), and ``make flat-timing``, ``make
+scan-sim-final``, ``make fourstate`` and ``make targets`` passed on the
+same databases (run record Fourteenth pass). It ran in the build folder of
+the thirteenth pass's ``make signoff`` of commit bf502da from a clean
+checkout, and kept the stages whose inputs had not changed (section 1).
+``make handoff`` then wrote the hand-off views from the same final
+databases and its checks passed (26 files); its manifest records commit
+09dc7af with no uncommitted change, a commit that changes no layout
+input after 46cef45. No miss is held in the pending list of the sign-off
+configuration.
 
 The following are open.
 
-* Neither level was built by one commit of the flow from a clean
-  checkout. The lane's stages through its detailed route come from the
-  ninth pass's build with routability-driven placement, which the flow
-  has since turned off, and the flow of commit d18b080 builds the top's
-  tree on other views of the lane (section 5.3). The release run will
-  replace the figures above.
-* The lane's full sign-off run predates the testbench of commit bf98374,
-  which holds the workload's frame time within 1% of section 9.
+* No ``make signoff`` of commit 46cef45 has run from an empty build
+  folder. The stages kept from the thirteenth pass have the same inputs
+  at both commits.
+* The top closes with little margin: setup +1.0 ps at SS, hold +6.3 ps at
+  FF, one data pin at 319 ps of slew against 320, and a VSS drop of 1.89%
+  against its 2.0% share (section 4.3).
 * The M6 shapes of placed cells and lanes in the bands were last read on
   the tenth pass's top, top-final-4 (section 3).
-* The hand-off views were written by ``make handoff`` from the final
-  databases of top-final-5 and lane-final-3. Its manifest records commit
-  80656c9 with uncommitted changes in the checkout, so the views are not
-  tied to one commit.
-* The release run of the thirteenth pass, from a clean checkout of
-  commit bf502da with the core reset mend of the body port, built the
-  lane to SIGNOFF PASS (28 checks passed, setup +16.3 ps, hold +9.0 ps)
-  but ended before the top's sign-off, so the top of that RTL is not
-  signed off and the figures above are not yet replaced.
 * The scan enable is timed in no mode, so its tree to the SE pins and
   the clock gates' test enables is unchecked (section 8 gives its delay).
 * No scan-order file is written (section 8).

@@ -820,6 +820,96 @@ and lanes included, and utilization is taken over the core.
      - n/a
      - n/a
 
+   * - lane-route-7
+     - bf502da
+     - bpe_lane
+     - ``make signoff`` from a clean checkout (Thirteenth pass): synthesis
+       through detailed route (42 min, 14 threads); extracted, 1 slew pin
+     - +16.4
+     - n/a
+     - -10.2
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - lane-eco-7
+     - bf502da
+     - bpe_lane
+     - Repair round of lane-route-7: 151 hold swaps left -6.4 ps and 1 slew
+       pin, so the round ran in full with its second detailed route
+     - +19.9
+     - n/a
+     - -9.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-fix-6
+     - bf502da
+     - bpe_lane
+     - Last fix of lane-eco-7: hold repaired on the extraction, full
+       detailed route; extracted, no slew pin
+     - +13.2
+     - n/a
+     - +4.2
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-final-5
+     - bf502da
+     - bpe_lane
+     - Final stage of lane-fix-6; full sign-off at bf502da (Thirteenth
+       pass) and again at 46cef45 (Fourteenth pass, 6 cores, 25 min):
+       SIGNOFF PASS, 28 passed
+     - +16.3
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 21,019
+     - 52.0%
+   * - top-route-9
+     - bf502da
+     - bpe_top
+     - Same run: tree on the tree-stage views of lane-route-7, global-route
+       rounds on its route views, detailed route 94 min (13 threads), 0
+       violations; extracted on the final views of lane-final-5
+     - -29.5
+     - n/a
+     - -11.8
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - top-eco-5
+     - bf502da
+     - bpe_top
+     - Repair round of top-route-9: 31 swaps left hold -2.2 ps and 8 slew
+       pins, so the round ran in full; +10.3 ps before its second detailed
+       route (94 min), -12.6 ps on the extraction after it
+     - -12.6
+     - -19.6
+     - +6.3
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-final-6
+     - 46cef45
+     - bpe_top
+     - Last swaps on top-eco-5 (``top-swap``, 2 swaps, one a launching
+       register; Fourteenth pass), final stage (4 min) and full sign-off
+       (80 min, 11 cores): SIGNOFF PASS, 29 passed; flat timing, scan flush,
+       four-state and targets pass
+     - +1.0
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 184,982
+     - 59.3%
+
 2. Records
 ==========
 
@@ -894,6 +984,10 @@ The runs that decided something have a record of their own.
      - The core reset mend of the body port, the flat timing's verdict on
        slack, the scan enable's exception, and a release run in which the
        lane signed off and the top's repair round missed setup
+   * - ``fourteenth_pass.rst``
+     - The top's last threshold-voltage swaps, launching registers
+       included, and the ``make signoff`` that signed off both levels
+       with the project's checks passing
    * - ``lane_rtl.rst``
      - The lane's array registers kept one word each in synthesis, and
        its rtl check proved in full

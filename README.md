@@ -16,32 +16,32 @@ planned size.
 
 ## Status
 
-The design is not signed off. The RTL changed at commit bf502da: the
-body port's ready is now qualified by the synchronized core reset, so no
-body is taken at the edge at which the core reset clears the ingest logic
-(run record Thirteenth pass, section 2). The top of that RTL has not been
-signed off; the top's SIGNOFF PASS of the eleventh pass is of the RTL
-before the mend and no longer stands for the design.
+Both levels are signed off: one `make signoff SIGNOFF_ARGS=--record` at
+commit 46cef45 read SIGNOFF PASS at the lane (28 checks passed) and at
+the top (29 checks passed), and the project's checks on the result
+passed: `make flat-timing`, `make scan-sim-final`, `make fourstate` and
+`make targets` (run record Fourteenth pass). The figures below come from
+that run unless they say otherwise. The run was made in the build folder
+of the thirteenth pass's clean `make signoff` of commit bf502da, moved to
+46cef45: every stage whose inputs were unchanged was kept by its content
+stamp, and the top's last swap stage, its final stage and everything
+after them ran anew.
 
-- Lane: SIGNOFF PASS, 28 checks passed, from `make signoff` run in a
-  clean clone of commit bf502da (the lane's RTL and flow are the same at
-  commit 2d9e7c6, whose bench it ran). Setup +16.3 ps and hold +9.0 ps
-  at every corner and mode, clock-pin slew 27.2 ps, IR drop 0.58%,
-  utilization 52.0% on the frozen outline (Thirteenth pass, section
-  5.1; figures in `runs/signoff.csv`).
-- Top: the same run routed it with no violation, but threshold-voltage
-  swaps left hold -2.2 ps and 8 slew pins, and the full repair round's
-  second detailed route left setup -12.6 ps (hold +6.3 ps). The session
-  ended there, before the top's final stage and sign-off (section 5.2).
-- `make flat-timing` now fails on any negative worst slack of a part or
-  a lane port group, and `make flat-timing-fault` has an eighth case,
-  a lane output net with a thousand times its capacitance, which it
-  catches on slack alone. On the routed top before its repair round the
-  flat timing failed at SS in func mode on -29.5 ps of the top's own
-  setup (section 5.3).
-- The scan enable is timed in no sign-off mode (both modes hold it
-  constant). The flow constraints now say so, and `make scan-enable`
-  measures its tree's delay, which the integration notes give (section 8).
+- Lane: setup +16.3 ps, hold +9.0 ps at every corner and mode,
+  clock-pin slew 27.2 ps, IR drop 0.58% (VDD) and 0.54% (VSS), 44,889
+  placed cells at 52.0% on the frozen outline.
+- Top: setup +1.0 ps, hold +6.3 ps, clock-pin slew 38.8 ps, IR drop
+  1.47% (VDD) and 1.89% (VSS) against its 2.0% share, worst data slew
+  319 ps against 320. The repair round's second route had left setup at
+  -12.6 ps; the new stage `top-swap` (`flow/common/eco_last_swap.tcl`)
+  closed it with two threshold-voltage swaps, one of them the launching
+  register of the path, and moved no wire.
+- Flat timing of the assembled block: every session passed; worst setup
+  +1.0 ps (top), worst hold +6.3 ps; every lane port group meets in every
+  instance (`doc/budgets.rst`, section 3).
+- Core reset: `body_ready` is low from the second edge after
+  `rst_core_n` is sampled low through the tenth after it is sampled high
+  (commit bf502da), checked in every bench run.
 
 Closed: the specification, the interface and the review table; the
 reference and performance models; the RTL of both levels with all 31
@@ -49,24 +49,27 @@ SRAMs; the independent testbench, whose twelve runs pass with coverage
 and mutants, the directed test of review case D5 and the core reset
 check of case D3; the lane's port budgets (`doc/budgets.rst`);
 constraints by mode; scan insertion with every chain flushed by
-simulation (eleventh pass); the four-state reset simulation; the lane
-signed off from one clean run; the project's own checks, each seen to
-fail on a bad input; CI with coverage.
+simulation on the final databases; the four-state reset simulation;
+both levels signed off; the project's own checks, each seen to fail on
+a bad input; CI with coverage.
 
 Open:
 
-- The top is not signed off on the current RTL: its last repair round
-  missed setup by 12.6 ps, and no sign-off, flat timing on a final top,
-  scan flush, four-state run or target check has run on it. A release
-  run takes more than the six hours asked: this one reached the top's
-  final stage after 6 h 6 min, since both levels needed their full
-  repair rounds.
+- No `make signoff` of commit 46cef45 has run from an empty build
+  folder. From empty, the thirteenth pass reached the top's final stage
+  after 6 h 6 min, since both levels needed their full repair rounds;
+  with the top's swaps and sign-off a run from empty takes more than the
+  six hours asked.
+- The top closes with little margin: setup +1.0 ps, and one data pin at
+  319 ps of slew against 320.
 - The scan enable's tree to the SE pins and clock-gate test enables is
   not timed in any mode (a listed miss, integration notes section 8).
 - Mutants: four survivors are shown equivalent by argument, not by
   proof (`runs/bench_mutants.rst`).
-- The integration notes and `make handoff` are of the eleventh pass,
-  whose top is of the RTL before the mend. Release 1.0 has not been cut.
+- `flow/common/eco_last_swap.tcl` repeats the hold-state procedures of
+  `flow/common/eco_swap.tcl`; merging them changes an input of both
+  levels' repair rounds and waits for a run that redoes them.
+- Release 1.0 has not been cut.
 
 ## Targets and results
 
@@ -76,26 +79,26 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.3 ps, hold +9.0 ps (sign-off of the thirteenth pass, commit bf502da); top not signed off on the current RTL: setup -12.6 ps, hold +6.3 ps on the extraction of its last repair round (thirteenth pass); every corner and mode, extracted | `signoff run`, `make flat-timing` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.3 ps, hold +9.0 ps; top setup +1.0 ps, hold +6.3 ps; every corner and mode, extracted; flat timing of the assembled block passes with the same worst slacks (fourteenth pass, commit 46cef45) | `signoff run`, `make flat-timing` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
 | Pair stream delays | 355 ps | in the top's SDC | `signoff` sdc |
 | Register port delays | 2.5 ns each way | in the top's SDC | `signoff` sdc |
-| Partition utilization | 52% | 52.02% (lane of the tenth pass, frozen outline) | `make targets` |
-| Channels between partitions | at most 10 um | 8.64 um (tenth pass) | `make targets` |
-| SLVT share | at most 32% of cells | 9.48% overall, lane 10.03%, top 7.82% (final databases of the tenth pass) | `make targets` |
-| Static IR drop | within 3% per rail | lane 0.56% (VDD) and 0.49% (VSS), top 1.47% and 1.39% (sign-off runs of the tenth pass, and of the eleventh pass; estimates on the abstract SRAM models); summed over the levels VDD 2.024%, VSS 1.878% (`make targets` on the eleventh pass) | `signoff` ir, `make targets` |
-| Scan chains | at most 400 flops, none crossing a boundary | longest chain lane 351, top 350 (final databases of the tenth pass); every chain of both levels flushed by `make scan-sim-final` on them, and again on the eleventh pass's top (109 chains, longest 351 with the lanes) | `make targets`, `make scan-sim-final` |
-| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (tenth pass) | `make targets` |
-| Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized (lane-final-3), 6 SRAMs | `signoff` size |
-| Top size estimate | 16,000 cells, 7 SRAMs | 37,545 cells synthesized of its own (commit 334fc2e), 7 SRAMs | `signoff` size |
-| RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), bench of commit 834275b, no exclusions | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 28 of 30 and 20 of 20 (bench of commit bf98374); four survivors shown equivalent by argument (`runs/bench_mutants.rst`) | `signoff run --only mutants` |
+| Partition utilization | 52% | 52.03% (lane, frozen outline, fourteenth pass) | `make targets` |
+| Channels between partitions | at most 10 um | 8.64 um (fourteenth pass) | `make targets` |
+| SLVT share | at most 32% of cells | 9.52% overall, lane 10.08%, top 7.80% (final databases of the fourteenth pass) | `make targets` |
+| Static IR drop | within 3% per rail | lane 0.58% (VDD) and 0.54% (VSS), top 1.47% and 1.89% (sign-off runs of the fourteenth pass; estimates on the abstract SRAM models); summed over the levels VDD 2.048%, VSS 2.422% (`make targets`, same run) | `signoff` ir, `make targets` |
+| Scan chains | at most 400 flops, none crossing a boundary | longest chain lane 351, top 350; all 109 chains (37,800 flops) flushed by `make scan-sim-final` on the final databases (fourteenth pass) | `make targets`, `make scan-sim-final` |
+| Reserved M6 bands | no lane or top wiring on M6 in the bands | lane none, top none (fourteenth pass) | `make targets` |
+| Lane size estimate | 24,000 cells, 6 SRAMs | 42,498 cells synthesized, 44,889 placed (fourteenth pass), 6 SRAMs | `signoff` size |
+| Top size estimate | 16,000 cells, 7 SRAMs | 37,435 cells synthesized of its own, 58,760 placed (fourteenth pass), 7 SRAMs | `signoff` size |
+| RTL coverage | 90% of lines and branches | 99.55% and 99.43% (top), 100% and 100% (lane), sign-off runs of the fourteenth pass, no exclusions | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 28 of 30 and 20 of 20 (sign-off runs of the fourteenth pass); four survivors shown equivalent by argument (`runs/bench_mutants.rst`) | `signoff run --only mutants` |
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
 of the project's own is needed. `signoff` checks the clock-pin slew at
-60 ps (lane: 26.3 ps worst).
+60 ps (lane 27.2 ps, top 38.8 ps worst, fourteenth pass).
 
 ## Building and testing
 
@@ -119,17 +122,20 @@ target checks, which read both sign-off reports. The top's tree starts
 on the lane's tree-stage views while the lane routes, and its
 global-route rounds read the routed lane's views. Every step runs even
 when another one fails, and the target fails if any did. `SIGNOFF_ARGS`
-passes options such as `--record` to both sign-off runs. In the
-thirteenth pass, with full repair rounds at both levels, it reached the
-top's final stage after 6 h 6 min, before the top's sign-off of about
-80 minutes.
+passes options such as `--record` to both sign-off runs. Each layout
+stage runs again only when the content of its inputs changes, so in a
+build folder that holds earlier results it redoes only what changed: in
+the fourteenth pass it took 1 h 46 min from the top's swap stage on. In
+the thirteenth pass, from empty and with full repair rounds at both
+levels, it reached the top's final stage after 6 h 6 min.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make lane-final`, `make top-final` | One level to GDS |
-| `make lane-eco`, `make top-eco` | Repair round on the routed level (`5_4_eco.odb`), which the final stage reads |
+| `make lane-eco`, `make top-eco` | Repair round on the routed level (`5_4_eco.odb`) |
+| `make lane-fix`, `make top-swap` | Last fix of the lane's round (hold, full route) and last threshold-voltage swaps on the top's round, whose result the final stage reads |
 | `make lane-signoff`, `make top-signoff` | A level to GDS, then its full `signoff run` |
 | `make targets` | Utilization, channels, SLVT share, IR drop over both levels, scan structure, M6 bands, four-state |
 | `make targets-fault` | Each of those checks on a damaged input, which it must fail |
