@@ -142,7 +142,7 @@ Group            Dir Setup Setup Setup Setup Hold  Hold  Hold  Hold
 ``pair_``        out 364.9 411.0 472.5 323.6 30.6  14.8  15.2  27.5
 ================ === ===== ===== ===== ===== ===== ===== ===== =====
 
-The same figures for the signed-off design are below, the worst of each
+The same figures for the fourteenth pass are below, the worst of each
 group over every corner and mode, from ``make flat-timing`` on the final
 netlists and extractions of both levels (run record Fourteenth pass,
 section 4), as ``flow/flat_groups.py`` prints them from its summary.

@@ -739,7 +739,7 @@ and that parameter are changed together.
 10. Open items
 ==============
 
-Both levels are signed off. One ``make signoff`` at commit 46cef45 read
+Both levels read SIGNOFF PASS. One ``make signoff`` at commit 46cef45 read
 SIGNOFF PASS at the lane (28 checks passed, lane-final-5) and at the top
 (29 checks passed, top-final-6), and ``make flat-timing``, ``make
 scan-sim-final``, ``make fourstate`` and ``make targets`` passed on the
@@ -755,8 +755,9 @@ configuration.
 The following are open.
 
 * No ``make signoff`` of commit 46cef45 has run from an empty build
-  folder. The stages kept from the thirteenth pass have the same inputs
-  at both commits.
+  folder, which the requirements ask before the design counts as signed
+  off. The stages kept from the thirteenth pass have the same inputs at
+  both commits.
 * The top closes with little margin: setup +1.0 ps at SS, hold +6.3 ps at
   FF, one data pin at 319 ps of slew against 320, and a VSS drop of 1.89%
   against its 2.0% share (section 4.3).

@@ -215,7 +215,8 @@ section 3).
 ===========
 
 * No ``make signoff`` has run at commit 46cef45 from an empty build
-  folder. This pass's run kept the thirteenth pass's stages by their
+  folder, which the requirements ask before the design counts as signed
+  off. This pass's run kept the thirteenth pass's stages by their
   stamps, whose inputs are the same at both commits; a run from empty
   would take the thirteenth pass's 6 h 6 min to the top's final stage
   plus the swaps and the sign-off (about an hour at the top), more than

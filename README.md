@@ -16,16 +16,18 @@ planned size.
 
 ## Status
 
-Both levels are signed off: one `make signoff SIGNOFF_ARGS=--record` at
-commit 46cef45 read SIGNOFF PASS at the lane (28 checks passed) and at
-the top (29 checks passed), and the project's checks on the result
-passed: `make flat-timing`, `make scan-sim-final`, `make fourstate` and
-`make targets` (run record Fourteenth pass). The figures below come from
+Both levels read SIGNOFF PASS: one `make signoff SIGNOFF_ARGS=--record`
+at commit 46cef45 passed at the lane (28 checks) and at the top (29
+checks), and the project's checks on the result passed: `make
+flat-timing`, `make scan-sim-final`, `make fourstate` and `make targets`
+(run record Fourteenth pass). The figures below come from
 that run unless they say otherwise. The run was made in the build folder
 of the thirteenth pass's clean `make signoff` of commit bf502da, moved to
 46cef45: every stage whose inputs were unchanged was kept by its content
 stamp, and the top's last swap stage, its final stage and everything
-after them ran anew.
+after them ran anew. The requirements count the design signed off after
+such a run from a clean checkout; that run from an empty build folder at
+46cef45 is still to be made (see Open).
 
 - Lane: setup +16.3 ps, hold +9.0 ps at every corner and mode,
   clock-pin slew 27.2 ps, IR drop 0.58% (VDD) and 0.54% (VSS), 44,889
@@ -50,16 +52,19 @@ and mutants, the directed test of review case D5 and the core reset
 check of case D3; the lane's port budgets (`doc/budgets.rst`);
 constraints by mode; scan insertion with every chain flushed by
 simulation on the final databases; the four-state reset simulation;
-both levels signed off; the project's own checks, each seen to fail on
-a bad input; CI with coverage.
+SIGNOFF PASS at both levels with the project's checks passing; the
+hand-off views (`make handoff`, commit 09dc7af); the project's own
+checks, each seen to fail on a bad input; CI with coverage.
 
 Open:
 
 - No `make signoff` of commit 46cef45 has run from an empty build
-  folder. From empty, the thirteenth pass reached the top's final stage
-  after 6 h 6 min, since both levels needed their full repair rounds;
-  with the top's swaps and sign-off a run from empty takes more than the
-  six hours asked.
+  folder. The stages that the run kept have the same inputs at bf502da
+  and 46cef45, and the flow repeats exactly at a fixed thread count, but
+  the rebuild itself has not been seen. From empty, the thirteenth pass
+  reached the top's final stage after 6 h 6 min, since both levels
+  needed their full repair rounds; with the top's swaps and sign-off a
+  run from empty takes about 7.5 hours, more than the six asked.
 - The top closes with little margin: setup +1.0 ps, and one data pin at
   319 ps of slew against 320.
 - The scan enable's tree to the SE pins and clock-gate test enables is
