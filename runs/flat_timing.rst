@@ -87,8 +87,8 @@ fails.
 
 ``make flat-timing-fault`` runs the slow corner in functional mode on eight
 bad inputs. Each must fail with its own message. It was last run in the
-thirteenth pass on the final lane and the top's first detailed route
-(run record Thirteenth pass, section 5.3), and every case was caught.
+fourteenth pass on the final databases of lane-final-5 and top-final-6,
+and every case was caught.
 
 ===================================== ========================================== ========
 Case                                  Message                                    Result
@@ -107,6 +107,37 @@ capacitance (``fetch_req_valid``)     failure of another kind
 
 3. Results
 ==========
+
+3.1 The fourteenth pass
+-----------------------
+
+The table below is for the final netlists and extractions of the
+fourteenth pass (lane-final-5 and top-final-6, commit 46cef45), from the
+``make flat-timing`` of its ``make signoff``. It gives the worst slack in
+ps over the four instances. Every session passed.
+
+======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
+Corner  Mode  In      In      Out     Out     Lane inside  Lane inside  Top inside  Top inside
+              setup   hold    setup   hold    setup        hold         setup       hold
+======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
+slow    func  +156.5  +112.1  +19.6   +14.5   +16.5        +26.4        +1.0        +9.4
+slow    shift +9267.6 +112.1  +9130.7 +14.5   +9127.6      +26.4        +653.0      +9.4
+fast    func  +468.7  +23.7   +347.5  +6.3    +340.7       +9.0         +276.4      +6.3
+fast    shift +9579.8 +23.7   +9458.6 +6.3    +9451.8      +9.0         +774.5      +6.3
+typical func  +354.1  +60.6   +236.7  +13.8   +225.8       +16.7        +180.2      +7.1
+typical shift +9465.2 +60.6   +9347.8 +13.8   +9336.9      +16.7        +728.8      +7.1
+======= ===== ======= ======= ======= ======= ============ ============ =========== ==========
+
+The top's own slacks equal its sign-off figures (setup +1.0 ps at SS,
+hold +6.3 ps at FF). The lanes' inside figures equal the lane's sign-off
+setup (+16.3 ps alone, +16.5 ps flat) and hold (+9.0 ps both). The
+meeting of each lane's port and slice registers at SS in func mode is
++1.3, -7.0, +2.1 and -5.3 ps for lanes 0 to 3 (limit 30), and each lane
+port group's worst slack is in the budget record (Lane port budgets,
+section 3).
+
+3.2 The sixth pass
+------------------
 
 The table below is for the final netlists of the sixth pass with their
 extracted parasitics and the built clock trees: the lane of commit

@@ -178,7 +178,10 @@ After the run, ``make scan-enable``, ``make pin-map`` and
 integration notes; their tables are given there (sections 2, 5.2 and 8).
 ``make handoff`` wrote the hand-off views from them at commit 09dc7af,
 which changes no layout input after 46cef45, and passed (26 files; its
-manifest records no uncommitted change).
+manifest records no uncommitted change). ``make flat-timing-fault`` on
+the same final databases caught all eight cases; in the slow net case
+every lane's ``fetch_req_`` group failed on setup alone (-713.7 to
+-941.9 ps).
 
 4. Flat timing
 ==============
