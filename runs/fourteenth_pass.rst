@@ -37,7 +37,7 @@ read -12.6 ps on the extraction after it, on five endpoints (TNS
 .. code-block:: text
 
    u_xbar.u_slice2.u_scatter_queue.request[7]  ->  u_xbar.u_slice3.u_scatter_queue.request[5]   -12.6 ps (SS)
-   clock-to-output 60.0 ps (SDFHx4, LVT), then 22 stages, all SLVT, with about 190 ps of
+   clock-to-output 60.0 ps (SDFHx4, LVT), then 21 stages, all SLVT, with about 185 ps of
    wire delay across the crossbar between slice 2 and slice 3
 
 The swaps of the repair round (``vt_swap_setup``) make the slowest stage
@@ -45,7 +45,8 @@ of a failing path one threshold voltage faster. They count no delay for
 the launching register's own stage, so that the logic after it is
 preferred, and here every stage of the logic was already SLVT: the
 passes found nothing to swap. A trial on that database made the
-launching register SLVT and took the path from -12.6 to -0.2 ps; making
+launching register SLVT, which took this path past zero and the block's
+worst slack from -12.6 to -0.2 ps (on a path from slice 1); making
 three clock buffers on each of the two leaf branches slower or faster
 moved it by 0.1 ps or less, so the clock was left alone.
 
