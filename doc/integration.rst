@@ -390,7 +390,7 @@ Lane, mean over its port registers (views)         313.7   249.3   213.1   Final
 Lane counted by the top's tree and balance (views) 313.9   249.5   213.4   Route views
 ================================================== ======= ======= ======= =================
 
-The sessions agree with the sign-off runs within 0.1 ps. The sign-off of
+The sessions agree with the sign-off runs within 0.2 ps. The sign-off of
 top-final-6 reads a mean of 650.7, 498.5 and 412.9 ps for ``clk_core`` and
 79.2, 59.0 and 48.2 ps for ``clk_reg``, and the sign-off of lane-final-5
 reads 316.7, 241.7 and 200.2 ps.

@@ -17,9 +17,10 @@ signoff SIGNOFF_ARGS=--record`` again in the same clone and build folder,
 moved to that commit (section 3).
 
 Every layout stage checks the content of its inputs against the stamp
-that it wrote (``flow/common/stage.sh``). From bf502da to 46cef45 only
-``flow/route.mk`` and the new script changed among the flow's files, and
-no input of a stage before ``top-swap`` changed, so those stages were
+that it wrote (``flow/common/stage.sh``). From bf502da to 46cef45 the
+flow's files that changed are ``flow/route.mk``, the new script, and the
+flat timing and scan enable scripts, which feed no layout stage. No input
+of a stage before ``top-swap`` changed, so those stages were
 kept from the thirteenth pass's run, and ``top-swap`` and the top's final
 stage ran anew. The sign-off of both levels, the flat timing, the scan
 flush, the four-state simulation and the target checks all ran in this
@@ -86,15 +87,15 @@ so it waits for a run that redoes them.
    every stage through the top's repair round              kept (stamps)
    bpe_top  top-swap: 2 swaps, setup +1.0 ps               04:12
    bpe_top  final stage, GDS                               04:16
-   bpe_lane sign-off, 6 cores: SIGNOFF PASS, 28 passed     04:31
+   bpe_lane sign-off, 6 cores: SIGNOFF PASS, 28 passed     04:33
    fourstate: PASS, no control output unknown after reset  04:33
    make flat-timing: every session passed                  04:52
    scan-sim-final: PASS, every chain returned its stream   04:53
    bpe_top  sign-off, 11 cores: SIGNOFF PASS, 29 passed    05:53
    make targets: PASS                                      05:54
 
-The whole run took 1 h 46 min. Nothing failed, and ``make signoff``
-exited 0.
+The whole run took 1 h 46 min. No step failed, and ``make signoff``
+printed no failure line.
 
 3.1 Sign-off figures
 --------------------
@@ -223,7 +224,7 @@ section 3).
   off. This pass's run kept the thirteenth pass's stages by their
   stamps, whose inputs are the same at both commits; a run from empty
   would take the thirteenth pass's 6 h 6 min to the top's final stage
-  plus the swaps and the sign-off (about an hour at the top), more than
+  plus the swaps and the top's sign-off (1 h 20 min), more than
   the six hours of a session.
 * The top closes with little margin: setup +1.0 ps at SS and a data-pin
   slew of 319 ps against 320.

@@ -84,7 +84,7 @@ is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.3 ps, hold +9.0 ps; top setup +1.0 ps, hold +6.3 ps; every corner and mode, extracted; flat timing of the assembled block passes with the same worst slacks (fourteenth pass, commit 46cef45) | `signoff run`, `make flat-timing` |
+| Core clock at SS, 0.63 V, 100 C | 888.89 ps | lane setup +16.3 ps, hold +9.0 ps; top setup +1.0 ps, hold +6.3 ps; every corner and mode, extracted; flat timing of the assembled block passes with the same worst block slacks (fourteenth pass, commit 46cef45) | `signoff run`, `make flat-timing` |
 | Frame time, 2,048 bodies at half a body per cell | at most 16,000 cycles | 10,047 cycles (estimate, abstract SRAMs) | `bench_frame_cycles`, `+test=workload` |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | `flow/*/func.sdc`, `shift.sdc` |
 | Body stream delays | 445 ps | in the top's SDC | `signoff` sdc |
